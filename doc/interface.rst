@@ -1,0 +1,322 @@
+Penola-DSC interface
+====================
+
+Penola-DSC has ``LANES`` identical lanes (8 in this implementation) and a
+shared APB register slave. This document gives what is seen at the ports and
+registers, in enough detail to verify the block from it. Lane ``n`` uses bits
+``[16n+15:16n]`` of every 16-bit-per-lane bus, bits ``[32n+31:32n]`` of every
+32-bit-per-lane bus and bit ``n`` of every one-bit-per-lane bus.
+
+Ports
+-----
+
+Widths are given for one lane where the port is per lane.
+
+========================  =====  =========  =====  ============================================
+Port                      Dir    Width      Clock  Function
+========================  =====  =========  =====  ============================================
+``clk``                   in     1                 core clock, 128 MHz
+``rst_n``                 in     1          async  reset of the ``clk`` domain, active low
+``pclk``                  in     1                 APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``               in     1          async  reset of the ``pclk`` domain, active low
+``sample_data``           in     16 / lane  clk    two 8-bit samples, earlier one in ``[7:0]``
+``sample_valid``          in     1 / lane   clk    ``sample_data`` carries a beat
+``frame_data``            out    16 / lane  clk    two 8-bit samples, earlier one in ``[7:0]``
+``frame_valid``           out    1 / lane   clk    ``frame_data`` carries a beat
+``frame_start``           out    1 / lane   clk    first beat of a frame
+``frame_replay``          out    1 / lane   clk    the frame is a replay, held for the whole frame
+``spectrum_data``         in     32 / lane  clk    one channel, real part ``[15:0]``, imaginary ``[31:16]``
+``spectrum_valid``        in     1 / lane   clk    ``spectrum_data`` carries a channel
+``spectrum_first``        in     1 / lane   clk    channel 0 of a spectrum
+``spectrum_replay``       in     1 / lane   clk    the spectrum belongs to a replay frame
+``rotated_data``          out    32 / lane  clk    rotated channel, real ``[15:0]``, imaginary ``[31:16]``
+``rotated_valid``         out    1 / lane   clk    ``rotated_data`` carries a channel
+``rotated_first``         out    1 / lane   clk    channel 0 of a rotated spectrum
+``epoch``                 in     1          clk    epoch strobe
+``apb_addr``              in     16         pclk   byte address
+``apb_sel``               in     1          pclk   APB select
+``apb_enable``            in     1          pclk   APB enable (access phase)
+``apb_write``             in     1          pclk   1 for a write
+``apb_wdata``             in     32         pclk   write data
+``apb_rdata``             out    32         pclk   read data, valid with ``apb_ready``
+``apb_ready``             out    1          pclk   transfer ends in this cycle
+``apb_slverr``            out    1          pclk   the ending transfer failed
+``scan_en``               in     1                 scan shift enable, 0 in functional mode
+``test_mode``             in     1                 test mode, 0 in functional mode
+``scan_in``               in     16                scan chain inputs
+``scan_out``              out    16                scan chain outputs
+========================  =====  =========  =====  ============================================
+
+All data and control signals are sampled on the rising edge of their clock.
+Every output is driven from a register. Samples are unsigned 8-bit codes,
+spectrum parts are signed two's complement.
+
+Sample stream
+-------------
+
+Each beat with ``sample_valid`` high carries two samples. Counting from the
+first beat that the lane accepts after ``rst_n``, beat ``b`` carries sample
+``2b`` in ``sample_data[7:0]`` and sample ``2b+1`` in ``sample_data[15:8]``.
+The sample-capture block delivers 224 MSps, so ``sample_valid`` is high in at
+most 7 cycles of any 8 consecutive cycles. The block relies on that bound. All
+lanes receive ``sample_valid`` in the same cycles, and the frame timer counts
+input frames from lane 0.
+
+Input frame ``j`` is the samples ``512j`` to ``512j+511``.
+
+Frames
+------
+
+Time is divided into slots of 256 cycles that are common to every lane. In
+each slot a lane sends one frame or nothing. A frame is 256 beats in 256
+consecutive cycles, with ``frame_valid`` high in all of them and
+``frame_start`` high on the first. Every ``frame_start`` of every lane
+therefore falls on the same cycle modulo 256.
+
+Frames are numbered by frame index ``k``, starting at 0 after ``rst_n``. With
+integer delay ``D(k)`` the normal frame ``k`` holds the samples
+``s0 = 512k - D(k)`` to ``s0 + 511``, and beat ``i`` of it carries sample
+``s0 + 2i`` in ``frame_data[7:0]`` and ``s0 + 2i + 1`` in
+``frame_data[15:8]``. Samples with a negative number were never received and
+their values are not specified.
+
+A frame may be sent only when all its samples have been received. Frame
+``k`` is never sent in a slot that starts less than 8 cycles after the beat
+carrying sample ``512k - D(k) + 511``. Unless replays or earlier frames are
+still waiting, it is sent no later than the first slot that starts 40 cycles
+after that beat. Replays go first, and normal frames are sent in order of
+frame index, with no index skipped.
+
+The first three frames after ``rst_n`` (indices 0, 1 and 2) carry
+``frame_replay``, because the filterbank's window still holds frames from
+before the reset.
+
+Delay model
+-----------
+
+Each lane computes a delay ``M(k)`` in samples for every frame index. The
+delay is an unsigned fixed-point number with 10 integer and 22 fractional
+bits (UQ10.22, 1.0 is ``0x0040_0000``), the rate a signed one with the same
+scaling (SQ10.22, samples per frame). After ``rst_n`` the active delay and
+rate are 0. For every later index
+
+* ``M(k) = P_delay`` and the active rate becomes ``P_rate`` if ``k`` is the
+  switch index of a pending epoch, where ``P`` is that epoch's pending set,
+* otherwise ``M(k) = M(k-1) + rate``, saturated to the range 0.0 to 512.0.
+
+Saturation sets a status bit. A pending delay above 512.0 is taken as 512.0.
+The model advances once per frame index, so replays and empty slots never
+move it, and every lane holds the same delay for the same index when given
+the same registers.
+
+The integer delay of frame ``k`` is normally ``floor(M(k))``. When it
+differs from ``D(k-1)``, the integer delay actually used for the previous
+index, the lane takes a delay step, described next.
+
+Delay steps and replay
+----------------------
+
+At a step to ``D' = floor(M(k))``, the lane first sends frames ``k-3``,
+``k-2`` and ``k-1`` again at ``D'`` with ``frame_replay`` high, and then
+frame ``k`` at ``D'``. A replay frame holds the samples that a normal frame
+of its index would hold at ``D'``. No filterbank window then straddles the
+step.
+
+A step is taken only if the three replay frames are still wholly in the
+delay buffer when they are read. The buffer holds 4,096 samples. The
+decision is made at cycle 64 of the slot in which frame ``k-1`` is sent. The
+lane compares its history need ``W - (512(k-3) - D')`` with 3,584, where
+``W`` is the number of samples received before that cycle. If the need is larger, the step is deferred: frame
+``k`` is sent at ``D(k-1)`` with ``frame_replay`` low, the defer counter
+increments, and the lane tries again at each later index. The bench accepts
+either outcome when the need lies within 64 samples of 3,584.
+
+Steps are expected at most once every 24 frames. The replays then fit into
+the spare slots, since each normal frame arrives every 292.6 cycles on
+average against a 256-cycle slot. A lane that has taken a step lags the
+lanes that have not by up to 8 frames until the spare slots have caught it
+up.
+
+Epoch
+-----
+
+An epoch event is a cycle in which ``epoch`` is 1 after a cycle in which it
+was 0. At the event every lane copies its shadow delay and shadow rate into
+its pending set, and the frame timer names the switch index, which is the
+input frame index then arriving plus 3. Each lane loads the pending set at
+that index, in whatever slot the index is computed. A later epoch replaces
+a pending set that has not been reached yet. Epochs must be at least 16
+frames apart.
+
+An APB write to a shadow register and an epoch event that meet in the same
+cycles may be taken in either order. Each 32-bit word is copied whole, either
+before or after the write.
+
+Spectra and rotation
+--------------------
+
+The filterbank returns one spectrum of 256 channels for every frame sent,
+replays included, in the order sent and within 1,536 cycles of the end of
+the frame. A spectrum's channels come in order 0 to 255 on beats with
+``spectrum_valid`` high, which need not be consecutive. ``spectrum_first``
+is high on channel 0. ``spectrum_replay`` is the ``frame_replay`` of the
+frame, held for the whole spectrum, and the lane takes it from channel 0.
+
+For every frame it sends the lane queues a phase slope (up to 8 are
+outstanding). The slope is the residual delay
+
+``r(k) = M(k) - D_used(k)``
+
+where ``D_used(k)`` is the integer delay actually used for the frame,
+deferral included, so ``r`` can exceed one sample. The slope in units of
+1/1024 turn per channel, with 22 fractional bits, is
+``slope = (2 * r) mod 1024`` held as a 32-bit number (UQ10.22). Each
+``spectrum_first`` pops one slope. If the queue is empty the whole spectrum
+is dropped and the drop counter increments. Channels that arrive before the
+first ``spectrum_first`` after ``rst_n`` are dropped too.
+
+Channel ``c`` of a spectrum gets the phase ``acc(c) = c * slope mod 2^32``
+and the table index ``p = acc[31:22]`` (10 bits, truncated). The sine table
+holds, at word ``i`` (0 to 255), ``C(i)`` in ``[15:0]`` and ``S(i)`` in
+``[31:16]``, unsigned, where 32768 stands for 1.0. The expected contents are
+``C(i) = round(32768 cos(2 pi i / 1024))`` and
+``S(i) = round(32768 sin(2 pi i / 1024))``, but the block uses whatever is
+written. With ``q = p[9:8]`` and ``i = p[7:0]`` the signed cosine ``c`` and
+sine ``s`` are:
+
+===  ===========  ===========
+q    c            s
+===  ===========  ===========
+0    ``C(i)``     ``S(i)``
+1    ``-S(i)``    ``C(i)``
+2    ``-C(i)``    ``-S(i)``
+3    ``S(i)``     ``-C(i)``
+===  ===========  ===========
+
+The rotated channel is the input times ``exp(-j theta)``:
+
+* ``re = sat16((x_re * c + x_im * s + 2^14) >>> 15)``
+* ``im = sat16((x_im * c - x_re * s + 2^14) >>> 15)``
+
+where ``>>>`` is an arithmetic shift and ``sat16`` saturates to -32768 and
+32767. A spectrum with ``spectrum_replay`` set leaves no output, but still
+pops its slope. With rotation disabled (``CONTROL.rotate_enable`` = 0 when
+channel 0 arrives) the channels pass unchanged. Every other spectrum leaves
+256 beats on ``rotated_valid``, with ``rotated_first`` on channel 0.
+
+Each rotated beat appears exactly 7 cycles after its input beat: a channel
+sampled with ``spectrum_valid`` high at clock edge ``t`` is presented on
+``rotated_*`` so that it is sampled at edge ``t + 7``. This latency is the
+same on every lane.
+
+The ``m``-th rotated spectrum of every lane after ``rst_n`` belongs to the
+same frame index (``m + 2``, counting from 1), as long as no spectrum is
+dropped. Lanes can be up to 8 spectra apart after a step, and the beamformer
+must buffer that skew.
+
+Registers
+---------
+
+Registers are 32 bits wide and word addressed, and ``apb_addr[1:0]`` is
+ignored. Lane ``n`` has its block at ``0x1000 * (n + 1)``. An address that
+is not listed, or that belongs to a lane number at or above ``LANES``, ends
+with ``apb_slverr``. A write to a read-only register is ignored and ends
+without error.
+
+Block registers:
+
+=======  ============  ======  =====================================================
+Offset   Name          Access  Contents
+=======  ============  ======  =====================================================
+0x000    ID            RO      ``[31:16]`` 0xD5C0, ``[15:8]`` revision (0x0A), ``[7:0]`` LANES
+0x004    BLOCK_STATUS  RO      ``[0]`` the ``clk`` domain is out of reset
+0x008    INPUT_FRAME   RO      ``[15:0]`` input frame index now arriving
+0x00C    SWITCH        RO      ``[15:0]`` switch index of the last epoch, ``[16]`` an epoch has been seen
+=======  ============  ======  =====================================================
+
+Lane registers, at offsets from the lane's base:
+
+============  ============  ======  ============================================================
+Offset        Name          Access  Contents
+============  ============  ======  ============================================================
+0x000         CONTROL       RW      ``[0]`` rotate_enable, reset 0
+0x004         SHADOW_DELAY  RW      UQ10.22, reset 0
+0x008         SHADOW_RATE   RW      SQ10.22, reset 0
+0x00C         ACCEL         RW      reserved for revision B, reads 0, writes ignored
+0x010         PHASE_OFFSET  RW      reserved for revision B, reads 0, writes ignored
+0x014         ACTIVE_DELAY  RO      ``M`` of the last frame index computed
+0x018         STATUS        W1C     sticky: ``[0]`` delay saturated at 0, ``[1]`` saturated at 512,
+                                    ``[2]`` step deferred, ``[3]`` spectrum dropped, ``[4]`` slope
+                                    queue overflow, ``[5]`` buffer overflow
+0x01C         DEFER_COUNT   RC      ``[15:0]`` deferred steps, saturating, a write clears it
+0x020         DROP_COUNT    RC      ``[15:0]`` dropped spectra, saturating, a write clears it
+0x024         FRAME_INDEX   RO      ``[15:0]`` index of the last normal frame sent
+0x028         USED_DELAY    RO      ``[9:0]`` integer delay of the last frame sent
+0x400-0x7FC   SINE_TABLE    RW      word ``i`` at ``0x400 + 4i``, ``S(i)`` in ``[31:16]``, ``C(i)`` in ``[15:0]``
+============  ============  ======  ============================================================
+
+A status event and a write-one-to-clear in the same cycle leave the bit set.
+A count event and a clearing write that meet may be taken in either order.
+The sine table keeps its contents through ``rst_n``.
+
+The sine table can be read or written only while the lane's rotation is
+idle: ``rotate_enable`` is 0 and no spectrum that started with it set is
+still in progress. At other times a table access ends with ``apb_slverr``
+and has no effect. It never waits for traffic.
+
+APB
+---
+
+The slave follows APB with wait states. A transfer ends in the first access
+phase cycle with ``apb_ready`` high, and ``apb_slverr`` is valid in that
+cycle. The ID and BLOCK_STATUS registers live in the ``pclk`` domain. Every
+other register, and the tables, live in the ``clk`` domain, and an access to
+them crosses by a four-phase handshake. Every transfer ends within 32
+``pclk`` cycles of its setup phase.
+
+The address, data and direction of a crossing are held in registers with no
+reset, and change only when a new request is prepared after the previous
+acknowledge has fallen. A write is therefore done whole or not at all, even
+if ``presetn`` falls while it crosses.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+asserts asynchronously and is released through two register stages of its
+own clock, which ``test_mode`` bypasses.
+
+==========  ===============  ==========================================================
+Reset       Minimum length   Effect
+==========  ===============  ==========================================================
+``rst_n``   2,048 ``clk``    every lane and shared ``clk`` logic is cleared, sample and
+                             spectrum inputs are ignored, every valid output is low, and
+                             an APB access to a ``clk``-domain register or table ends with
+                             ``apb_slverr`` and no effect
+``presetn`` 16 ``pclk``      the APB slave is cleared, ``apb_ready`` and ``apb_slverr``
+                             are low, and a transfer in progress is abandoned
+==========  ===============  ==========================================================
+
+The minimum length of ``rst_n`` is longer than the filterbank's latency plus
+one frame, so spectra still in flight arrive while the inputs are ignored.
+The minimum length of ``presetn`` covers the longest ``clk``-side access, so
+no stale acknowledge can complete a later transfer.
+
+After ``rst_n`` rises, the first sample or spectrum beat that a lane accepts
+is one sampled at the third rising edge of ``clk`` or later. Beats in the
+first two cycles are ignored. An APB access to the ``clk`` domain that starts
+within 8 ``pclk`` cycles of ``rst_n`` rising may still end with
+``apb_slverr``, and later ones complete normally.
+
+After ``presetn`` rises, ``apb_ready`` stays low until the slave's own reset
+has been released, so an access whose setup phase is in the first cycle
+after ``presetn`` rises is extended by wait states and then completes
+normally.
+
+Modes
+-----
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both
+are 1 and both clocks run at 25 MHz. The block has 16 scan chains from
+``scan_in[i]`` to ``scan_out[i]``, and the ``pclk`` domain is on chain 15.
+While ``scan_en`` is 1 no SRAM is enabled.

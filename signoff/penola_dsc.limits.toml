@@ -1,0 +1,103 @@
+# Penola-DSC, the specification's limits. IHP SG13G2, one level.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# 106,000 cells planned; a ceiling at twice that, since synthesis settings alone move the count by half
+cells = 212000
+
+[timing]
+max_slew_ns = 1.0
+# crossings and asynchronous inputs bounded to one core period
+max_delay_ns = 7.8125
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.8125
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+# Functional port budgets, against the mean clock arrival
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["spectrum_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["epoch"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["frame_*"]
+modes = ["func"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["rotated_*"]
+modes = ["func"]
+output_ns = [0.0, 3.9]
+
+# Scan shift at 25 MHz, every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drivers and loads of every port, clocks and resets included
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Throughput: a frame per 256 cycles on each lane
+[[goal]]
+figure = "bench_frame_cycles"
+max = 256
+
+# Spectrum in to out: at most 8 cycles, equal across lanes
+[[goal]]
+figure = "bench_max_spectrum_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_max_lane_latency_spread_cycles"
+max = 0
