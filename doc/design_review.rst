@@ -1,0 +1,145 @@
+Penola-DSC plan review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. Rows DR-1 to DR-13 come
+from that review, and rows DR-14 to DR-17 from a second pass over the revised
+plan. The plan and *Penola-DSC specification* were changed as the fix column
+states. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A step to a delay that is not a multiple of 8 makes the first replay
+       need 65 word reads in a slot that offers 64, and at a step every 24
+       frames the debt is never repaid.
+     - serious
+     - Reads may take free write slots (one in eight at 224 MSps), the jump's
+       first word is read in the slot before, and the reader keeps a two-word
+       lead.
+     - Murphi model of the read pipeline, ``+test=unaligned_step``,
+       ``+test=workload``
+   * - DR-2
+     - Lane 0 steps and lane 1 does not, then an epoch taken at the next slot
+       boundary loads the new model three frames apart on the two lanes.
+     - serious
+     - The model advances once per normal frame index, and every lane loads
+       the pending set at the switch index that the frame timer names.
+     - ``+test=one_lane_step``
+   * - DR-3
+     - An APB access to a sine table waits for a cycle with no channel, which
+       never comes at full rate, and blocks every other register access.
+     - serious
+     - A table is accessed only while its lane's rotation is idle, and
+       otherwise the access ends at once with ``apb_slverr``.
+     - ``+test=table_access``
+   * - DR-4
+     - ``presetn`` asserts alone during a crossing, and the late acknowledge
+       completes the next transfer without it having been done.
+     - serious
+     - Four-phase handshake with bounded ``clk``-side accesses, the request
+       side waits for the acknowledge to fall after reset, and the minimum
+       ``presetn`` length covers the longest access.
+     - ``+test=presetn_transfer``
+   * - DR-5
+     - A small step, then a step from 1 to 512 three slots later, reads the
+       replay frames after they have been overwritten, and the spectra come
+       out corrupt without a flag.
+     - serious
+     - A step is taken only if its replay frames are still wholly in the
+       buffer, otherwise it is deferred and counted.
+     - Murphi models, ``+test=deferral``
+   * - DR-6
+     - ``rst_n`` asserts alone mid-frame, spectra of frames sent before it pop
+       the slopes of new frames, and every later spectrum gets a neighbour's
+       slope.
+     - serious
+     - ``rst_n`` lasts at least 2,048 cycles, the first three frames after it
+       are flagged as replays, and a spectrum that finds the queue empty is
+       dropped and counted.
+     - ``+test=rst_mid_traffic``, ``+test=resets_together``
+   * - DR-7
+     - A core sized on synthesized cell area ends at 65 to 67% with revision A
+       and 68 to 70% with revision B once the tree, hold cells and repair are
+       added.
+     - serious
+     - The core is sized on 1.2 times the synthesized area, 5,390 x 1,198 um,
+       and utilization is measured on the final routed database.
+     - utilization script on the first routed run of each revision
+   * - DR-8
+     - Centred on their columns, the delay buffers of the first and last lanes
+       stick out past the west and east core edges (by 55 um with 673.75 um
+       columns).
+     - serious
+     - The first and last lanes' macros are pulled in to the core edges.
+     - placed-floorplan check, sign-off checks
+   * - DR-9
+     - The two staggered macro rows overlap by 110 to 166 um at the column
+       boundaries, so up to a third of an upper-row macro's pins must jog
+       sideways to their logic.
+     - minor
+     - The channel between the rows is at least 60 um high.
+     - global route with no overflow in the channel
+   * - DR-10
+     - The chip's own grid drop adds to the block's 3%.
+     - minor
+     - None. The 3% is the specification's figure for this block, and the
+       analysis feeds the grid at the chip's TopMetal2 crossings.
+     - sign-off checks (static drop)
+   * - DR-11
+     - An ``epoch`` in the last cycle before a slot boundary, or a shadow
+       register write in that cycle, races the copy.
+     - minor
+     - Covered by the pending set and the switch index of DR-2.
+     - ``+test=late_epoch``, ``+test=registers``
+   * - DR-12
+     - ``delay += rate`` wraps at 0 and 512, which needs more history than the
+       buffer holds.
+     - minor
+     - The delay saturates at 0.0 and 512.0 and sets a status bit.
+     - ``+test=saturation``
+   * - DR-13
+     - Scan shift drives the SRAM enables with shift data and overwrites the
+       tables.
+     - minor
+     - The wrappers hold ``A_MEN`` low while ``scan_en`` is 1, and the tables
+       are reloaded after test.
+     - scan shift simulation
+   * - DR-14
+     - A deferred step rotates its frame with the fractional slope only, which
+       leaves an unflagged phase error of about 179 degrees per sample at
+       channel 255.
+     - serious
+     - The slope queued is the full residual ``M(k) - D_used(k)``, whole
+       samples included.
+     - ``+test=deferral``
+   * - DR-15
+     - After a step on one lane, the rotated spectra of one frame leave the
+       lanes in different slots, and nothing tells the beamformer which belong
+       together.
+     - serious
+     - Spectra are paired by count after ``rst_n``, and the skew of up to 8
+       spectra that the beamformer buffers is stated.
+     - ``+test=one_lane_step``
+   * - DR-16
+     - A lane at delay 512 that sends frames as their samples arrive can
+       compute the switch index before the epoch has named it.
+     - serious
+     - The switch index is three input frames ahead of the epoch, and no frame
+       is sent before all its samples are received.
+     - ``+test=late_epoch``
+   * - DR-17
+     - ``presetn`` falling during a write changes the held address or data
+       while the ``clk`` side takes it, which writes a wrong register.
+     - serious
+     - The crossing's address, data and direction registers have no reset and
+       change only after the previous acknowledge has fallen.
+     - ``+test=presetn_transfer``

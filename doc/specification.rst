@@ -1,0 +1,563 @@
+Penola-DSC specification
+========================
+
+Penola-DSC is the delay-step transient compensator of the station processor.
+It sits between the sample-capture block to the north and the polyphase
+filterbank to the south, and it has one lane for each signal path of the chip
+(``LANES``, 8 here, 5 to 10 accepted). A lane delays its 224 MSps stream of
+8-bit samples by a whole number of samples, up to 512, and sends it to the
+filterbank as 512-sample frames. The filterbank returns one spectrum of 256
+channels for every frame, and the lane rotates each channel by a phase that
+grows linearly with the channel number. That rotation corrects the fractional
+part of the delay. The rotated spectra leave at the east edge for the
+beamformer.
+
+The delay of each lane follows a model, a delay and a rate that the control
+software loads over APB and that take effect together at an epoch strobe.
+When the whole-sample part of the delay changes, a frame would straddle the
+change inside the filterbank's four-tap window. The lane therefore sends the
+three frames before the step again at the new delay, flagged as replays, and
+drops the spectra that come back for them.
+
+As an example, take a lane whose model gives 100.75 samples for frame 40 and
+grows by 0.125 samples per frame. Frame 40 holds samples 20,380 to 20,891 (an
+integer delay of 100), and its residual of 0.75 samples becomes a slope of
+1.5/1024 turn per channel, so channel 255 is turned by about 134 degrees. At
+frame 42 the model reaches 101.0. The lane then sends frames 39, 40 and 41
+again at delay 101 with ``frame_replay`` set, and continues with frame 42 at
+delay 101.
+
+Everything that can be seen at the ports and registers is defined in
+*Penola-DSC interface*, which is the contract for the RTL and the testbench.
+This document explains how the block meets it. The block is one flat level,
+``penola_dsc``, of about 106,000 cells and 16 SRAMs in IHP SG13G2, with a core
+clock ``clk`` of 128 MHz and an APB clock ``pclk`` of 50 MHz.
+
+Rates and sizes
+---------------
+
+The sizes below follow from the data rates. Every other figure in this
+document rests on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Input samples per cycle
+     - 224 MSps / 128 MHz
+     - 1.75
+   * - Cycles per input frame
+     - 512 / 1.75
+     - 292.57
+   * - Spare cycles per input frame
+     - 292.57 - 256, since a frame is sent in 256 cycles at two samples per
+       cycle
+     - 36.6
+   * - Cost of one step
+     - three replay slots, 3 x 256
+     - 768 cycles
+   * - Closest steps that the spare time repays
+     - 768 / 36.57
+     - 21 frames
+   * - Specified step spacing and its margin
+     - 24 x 36.57 - 768
+     - 24 frames, 110 cycles
+   * - Delay buffer
+     - 512 words of 64 bits, 8 samples per word
+     - 4,096 samples
+   * - History limit for a step
+     - 4,096 - 512 (see `Steps and deferral`_)
+     - 3,584 samples
+   * - Slope queue depth
+     - (256 + 1,536) / 256 frames started before the oldest spectrum must
+       begin, plus one started in the cycle of its ``spectrum_first``
+     - 8
+   * - Spectrum latency
+     - seven register stages from input to transport (see `Phase path`_)
+     - 7 cycles
+   * - Phase error of one sample at channel 255
+     - 255 x 2 / 1024 turn
+     - 179 degrees
+
+Units
+-----
+
+Every lane contains the same units, and a few shared units sit at the west
+and east ends of the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - One per
+     - Function
+   * - ``sample_packer``
+     - lane
+     - input register, packs four beats into a 64-bit word, double-buffered
+   * - ``delay_buffer``
+     - lane
+     - wraps the 512x64 SRAM, runs the access schedule and captures read data
+   * - ``frame_scheduler``
+     - lane
+     - chooses each slot's frame, keeps the pointers, replays and defers steps
+   * - ``frame_reader``
+     - lane
+     - aligns buffered words to the frame start and drives the frame outputs
+   * - ``delay_model``
+     - lane
+     - active, shadow and pending delay and rate, computes ``M(k)``
+   * - ``slope_queue``
+     - lane
+     - one slope per frame sent, popped by each returning spectrum
+   * - ``phase_slope``
+     - lane
+     - phase of each channel of a spectrum
+   * - ``sine_table``
+     - lane
+     - wraps the 256x32 SRAM and folds the quadrant
+   * - ``rotator``
+     - lane
+     - complex multiply, rounding, saturation and the drop of replay spectra
+   * - ``lane_registers``
+     - lane
+     - the lane's registers on the internal register bus
+   * - ``apb_slave``
+     - block
+     - APB protocol in the ``pclk`` domain and the request side of the crossing
+   * - ``register_bridge``
+     - block
+     - handshake into the ``clk`` domain and the register bus along the strip
+   * - ``frame_timer``
+     - block
+     - slot counter, input frame count, ``epoch`` register and switch index
+   * - ``spectrum_transport``
+     - block
+     - one register stage for every lane's rotated spectrum at the east edge
+
+SRAMs, clock gates and synchronizers are instantiated only inside the wrappers
+``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``.
+
+Delay path
+----------
+
+The packer registers each beat at the port and collects four beats (eight
+samples) into a 64-bit word. Word ``w`` of the buffer holds samples ``8w`` to
+``8w+7`` of the stream, modulo 4,096. Two word registers let the packer fill
+one word while the other waits for its write slot.
+
+The delay buffer accesses the SRAM on a fixed four-cycle schedule, so no two
+accesses are adjacent:
+
+===========  ======================================================
+Cycle        Access
+===========  ======================================================
+0            read
+1            none
+2            write, or a read when the packer has no word waiting
+3            none
+===========  ======================================================
+
+The 512x64 macro's clock-to-output is 6.42 to 6.73 ns at the slow corner,
+which leaves too little of the 7.81 ns period for the capture register. Read
+data is therefore captured two cycles after the read, and the wrapper asserts
+that the macro is not accessed in between.
+
+A frame is 64 words. Reads in cycle 0 give exactly 64 words per 256-cycle
+slot, which is the output rate of two samples per cycle. The input brings at
+most 14 samples in any 8 cycles, 1.75 words, against two write slots, so at
+least one write slot in eight is free, and the packer's second word register
+absorbs the jitter. The reader uses those free slots to run two words ahead
+of the output.
+
+A frame that continues the previous one in sample order needs no extra read.
+Only the first replay after a step starts at a new place, and because a frame
+start is not aligned to a word it needs 65 words. The scheduler knows that
+place one slot ahead, so the first word of the jump is read in a free write
+slot of the slot before. The two-word lead is rebuilt from free write slots
+within about 32 cycles, so steps at the specified rate never leave a debt of
+reads.
+
+The reader keeps two words and shifts them by the frame start's offset in the
+word, 0 to 7 samples, odd offsets included. It drives ``frame_data``,
+``frame_valid``, ``frame_start`` and ``frame_replay`` from registers at the
+south edge.
+
+Frame scheduling
+~~~~~~~~~~~~~~~~
+
+The frame timer divides time into 256-cycle slots common to every lane and
+sends each lane a slot-boundary pulse one cycle early. In each slot a lane
+sends one frame or none, as *Penola-DSC interface, Frames* requires. Pending
+replays go first, then the next normal frame if all its samples have arrived
+at least 8 cycles before the slot starts, otherwise nothing. A frame is never
+sent before all its samples have been received, even though the reader could
+stay ahead of the writer. We need that rule for the epoch (see `Epoch`_).
+
+During the slot of frame ``k-1`` the scheduler gets ``M(k)`` from the delay
+model and, at cycle 64, decides whether frame ``k`` continues at the old
+delay, steps or defers. For the rest of the slot it builds both candidate read
+pointers, the next normal frame and the first replay. At the boundary it only
+selects one, so the read-pointer update settles in one cycle.
+
+The first three frames after ``rst_n`` (indices 0, 1 and 2) carry
+``frame_replay``, because the filterbank still holds frames from before the
+reset. Their spectra are dropped like those of any replay.
+
+Steps and deferral
+~~~~~~~~~~~~~~~~~~
+
+A step to ``D' = floor(M(k))`` replays frames ``k-3`` to ``k-1`` at ``D'`` and
+then sends frame ``k`` at ``D'``. It is taken only if the replay frames are
+still wholly in the buffer when they are read. The lane checks this at the
+decision with the history need ``W - (512(k-3) - D')`` of *Penola-DSC
+interface, Delay steps and replay*, where ``W`` is the count of samples
+received. The first replay is read from the next slot on, 192 cycles later,
+and by then at most 192 x 1.75 = 336 more samples have arrived. With the limit
+at 3,584 the oldest replay sample is at most 3,920 samples old when it is
+read, which leaves 176 samples of the 4,096 for the packer and the write
+pipeline. Later reads catch up with the writer, because they advance at 2
+samples per cycle against 1.75.
+
+A lane with no backlog never defers. Its worst case is a step from delay 0 to
+512, with frame ``k-1`` sent 295 cycles after its last sample, the latest that
+the interface allows. At the decision ``W`` is then at most ``512k + (295 +
+64) x 1.75``, and the need is ``2,048 + 628 = 2,676`` samples, 908 below the
+limit. A backlog of ``b`` cycles adds ``1.75b``, so only a lane more than
+about 518 cycles, two slots, behind can defer. Right after a step the backlog
+is 768 cycles, and it shrinks by 36.6 cycles per frame, so a second large step
+within about seven frames of the first is deferred. Without the rule such a
+step needs about 4,360 samples when its first replay is read, more than the
+buffer holds.
+
+A deferred lane sends frame ``k`` at ``D(k-1)`` with ``frame_replay`` low,
+counts the deferral and tries again at each later index. The frame still
+rotates by its full residual. The slope queued for every frame is ``r = M(k) -
+D_used(k)``, so after a deferral ``r`` includes the whole samples that were
+not stepped. Queuing only the fractional part would leave an unflagged phase
+error of 179 degrees per sample at channel 255. As an example, a lane at delay
+10 whose model jumps to 12.25 and defers queues ``r = 2.25`` and a slope of
+4.5/1024 turn per channel, so channel 200 gets table index 900. A deferred
+step down gives a negative ``r`` (98.5 against 100 gives -1.5), and ``(2r mod
+1024)`` turns that into 1021.0.
+
+Delay model
+~~~~~~~~~~~
+
+Each lane keeps three sets of delay and rate: the shadow set that APB writes,
+the pending set copied at an epoch, and the active set. The model computes
+``M(k)`` once per frame index, during the slot of frame ``k-1`` and in time
+for the decision at cycle 64. Replays and empty slots never move it, so every
+lane holds the same delay for the same index. The sum ``M(k-1) + rate`` is
+formed on 33 bits and saturated to 0.0 and 512.0, which sets a status bit.
+The rules are those of *Penola-DSC interface, Delay model*.
+
+Epoch
+~~~~~
+
+The frame timer registers ``epoch`` at the west edge and counts input frames
+from lane 0's ``sample_valid`` (256 beats to a frame). At an epoch event it
+names the switch index, the input frame index then arriving plus 3, and sends
+it with the copy command along the strip. Every lane copies its shadow set
+into its pending set and loads the pending set when it computes that index,
+in whatever slot that falls.
+
+The lead of three frames is what makes the switch safe for a lane at delay
+512. Frame ``j`` at that delay holds input frame ``j-1``, and because no frame
+is sent before all its samples are in, a lane can be sending at most frame
+``j`` while input frame ``j`` arrives. It decides index ``j+1`` at cycle 64 of
+that slot. An epoch event during that time names ``j+3``, so no lane can have
+computed the switch index before the epoch names it, and the broadcast has at
+least one input frame, 292 cycles, to reach the east end. Had frames been
+sent as their samples arrived, the same lane could have been sending frame
+``j+1`` and computing ``j+2`` already. A lane that lags after a step is only
+further from the switch index. Epochs at least 16 frames apart never replace
+a pending set that a lane still needs.
+
+Phase path
+----------
+
+The filterbank returns every spectrum in the order its frames were sent. For
+every frame it sends, replays and the first three after reset included, the
+lane pushes one slope into an 8-entry queue, and every ``spectrum_first``
+pops one. The depth covers the filterbank's 1,536-cycle latency. From the
+start of a frame to the latest start of its spectrum 256 + 1,536 cycles pass,
+in which seven frames can start, and an eighth can start in the very cycle of
+the pop. A spectrum that finds the queue empty is dropped whole and counted.
+
+The slope of a normal frame is ``(2r mod 1024)`` in UQ10.22, in units of
+1/1024 turn per channel. A replay's slope is never applied, because its
+spectrum leaves no output, and only its pop matters. Channel ``c`` gets the
+phase ``c x slope``, which the phase accumulator forms by adding the slope
+once per channel from zero at channel 0. Its top 10 bits address 1,024 points
+per turn. The table holds the first quarter wave, cosine and sine in one word,
+so one read serves a channel, and the quadrant bits swap and negate them.
+
+Each channel passes seven register stages, the same on every lane:
+
+=====  ==================  =====================================================
+Stage  Unit                Work
+=====  ==================  =====================================================
+0      input register      ``spectrum_*`` at the south edge, slope popped at
+                           channel 0, phase index formed
+1      ``sine_table``      the 256x32 macro latches the index
+2      ``sine_table``      table word captured straight from the macro
+3      ``sine_table``      quadrant fold to a signed 17-bit cosine and sine
+4      ``rotator``         first multiply stage, partial sums of the products
+5      ``rotator``         second stage, join, round and saturate to 16 bits
+6      transport register  at the east edge, drives ``rotated_*``
+=====  ==================  =====================================================
+
+A channel sampled at edge ``t`` is therefore sampled downstream at ``t + 7``,
+one cycle inside the specification's limit of 8. The 256x32 macro's
+clock-to-output is 5.13 to 5.44 ns at the slow corner, which is why stage 2
+does nothing but capture. With rotation disabled the channel meets cosine 1.0
+and sine 0, which the rounding returns unchanged, so the latency is the same.
+A spectrum with ``spectrum_replay`` set pops its slope and leaves no valid
+beat.
+
+Rotated spectra are paired across lanes by count, since no frame index
+travels with them and the ports are fixed. The ``m``-th rotated spectrum of
+every lane after ``rst_n``, counting from 1, belongs to frame ``m + 2``. A
+lane that has just stepped sends its next normal spectra three slots late,
+and lanes at different delays differ by up to one frame, so a single step
+puts a lane about 4 spectra behind. The interface bounds the skew at 8, and the beamformer must
+buffer that many spectra per lane.
+
+Registers and the clock crossing
+--------------------------------
+
+The registers and their addresses are given in *Penola-DSC interface,
+Registers*. The APB slave answers ID and BLOCK_STATUS in the ``pclk`` domain.
+Every other access crosses to the ``clk`` domain by a four-phase request and
+acknowledge handshake and is carried along the strip on the register bus,
+which reaches every lane in one cycle. The addressed block answers with read
+data and an error bit. A
+crossing takes about 8 ``pclk`` cycles, well inside the 32 that the interface
+allows.
+
+The address, data and direction of a crossing are held in registers with no
+reset. They are loaded only when a new request is prepared, after the
+acknowledge of the previous one has fallen, and stay stable while the request
+is up. If ``presetn`` falls during a write, the request falls with it, and the
+``clk`` side has either taken the request with stable address and data or
+never sees it. A write is therefore done whole or not at all, and never to a
+wrong register. After ``presetn`` the request side waits for the acknowledge
+to fall before it raises a new request, and the minimum ``presetn`` length
+covers the longest ``clk``-side access, so a stale acknowledge never completes
+a later transfer.
+
+A sine table is read or written only while its lane's rotation is idle.
+Otherwise the access ends at once with ``apb_slverr``, so no transfer ever
+waits for spectrum traffic and the bridge never blocks.
+
+Memories
+--------
+
+=====================================  ========  ================  =====  ============================
+Macro                                  Per lane  Size (um)         mm2    Use
+=====================================  ========  ================  =====  ============================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``    1         784.48 x 191.34   0.150  delay buffer, 4,096 samples
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    1         416.64 x 118.78   0.049  quarter-wave cosine and sine
+=====================================  ========  ================  =====  ============================
+
+The 16 macros take 8 x 0.1996 = 1.60 mm2. The BIST pins are tied off,
+``A_DLY`` is tied to 1 and the bit masks are all ones. The wrappers hold
+``A_MEN`` low while ``scan_en`` is 1, so shift data never writes a macro. Scan
+capture cycles can still write a table, which is why the tables must be
+reloaded after a scan test. The tables keep their contents through ``rst_n``.
+The macros' address and data inputs need 0.85 to 1.38 ns of hold at the slow
+corner, which hold repair meets with delay cells.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ===================  =====================  ==================
+Clock      Port      Functional period    Scan shift period      Setup / hold unc.
+=========  ========  ===================  =====================  ==================
+``clk``    ``clk``   7.8125 ns (128 MHz)  40 ns (25 MHz)         0.25 / 0.05 ns
+``pclk``   ``pclk``  20 ns (50 MHz)       40 ns (25 MHz)         0.6 / 0.05 ns
+=========  ========  ===================  =====================  ==================
+
+The two clocks are asynchronous. Every path between them goes through
+``sync_cell`` or the held handshake registers, and is bounded to one ``clk``
+period. ``clk`` enters at the middle of the south edge and ``pclk`` at the
+west end, where its whole domain sits.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+asserts asynchronously and is released through a two-stage ``reset_sync`` of
+its own clock, which ``test_mode`` bypasses. What each reset does and its
+minimum length are given in *Penola-DSC interface, Resets*. The 2,048 cycles
+of ``rst_n`` exceed the filterbank's 1,536-cycle latency plus one frame of 256
+by 256 cycles, so every spectrum still in flight arrives while the inputs are
+ignored.
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both are
+1 and both clocks run at 25 MHz. Scan uses mux-D flops (``sg13g2_sdfrbp_1``)
+in 16 chains. Chain 15 holds only the ``pclk`` domain, so no chain mixes the
+clocks. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` on their test
+enable.
+
+Floorplan
+---------
+
+The outline is derived from the area. Synthesis gives about 1.9 mm2 of
+cells, and the clock tree, hold cells and timing repair add 15 to 20% at this
+size on IHP, about 2.28 mm2 in all. With 1.60 mm2 of SRAM and 60%
+utilization the core needs (1.60 + 2.28) / 0.6 = 6.46 mm2, which at 4.5 to 1
+is 5,390 x 1,198 um. Utilization counts standard cells without fill and decap,
+plus macros, on the final routed database. Revision A then lands between 58.6
+and 60.0%, and revision B's 8% more logic between 61.3 and 62.9%, inside its
+limit of 65%. The outline is fixed at RTL freeze from the measured area.
+
+Each lane gets a column of 5,390 / 8 = 673.75 um, lane 0 at the west end. A
+512x64 macro is 110.7 um wider than a column, so the delay buffers go into
+two staggered rows near the north edge, even lanes in the upper row and odd
+lanes in the lower one. Each macro is centred on its column, except that
+lanes 0 and 7 would stick out of the core by 55 um and are pulled in to the
+core edges. The x positions before snapping to the placement grid are:
+
+====  =====  ========  ===================
+Lane  Row    x0 (um)   x1 (um)
+====  =====  ========  ===================
+0     upper  0         784.5 (pulled in)
+1     lower  618.4     1,402.9
+2     upper  1,292.1   2,076.6
+3     lower  1,965.9   2,750.4
+4     upper  2,639.6   3,424.1
+5     lower  3,313.4   4,097.9
+6     upper  3,987.1   4,771.6
+7     lower  4,605.5   5,390.0 (pulled in)
+====  =====  ========  ===================
+
+Neighbouring macros of the two rows overlap by 110.7 um at every inner column
+boundary and by 166.1 um next to the pulled-in ends. None is rotated, so that
+the Metal5 straps cross their vertical Metal4 supply pins, and all face their
+Metal2 pins south. The lower row faces its lane's logic directly. The upper
+row faces the channel between the rows, which is at least 60 um high, because
+up to a third of an upper macro's pins lie over a lower macro and must jog
+sideways to reach the logic. With a 20 um margin at the north edge the upper
+row spans about y = 986.7 to 1,178.0 um and the lower row y = 735.3 to
+926.7 um.
+
+Every lane's 17 sample wires meet one macro on their way to the packer. An
+even lane's column is wholly covered by its upper-row macro, and an odd lane's
+column, below the gap in the upper row, by its own lower-row macro. The wires
+cross that macro on TopMetal1, which the macros leave free. The path is about
+0.5 mm, well inside the 4.46 ns that the input budget leaves.
+
+The sine tables form one row near the south edge, one in each column, mirrored
+so that their pins face north toward the rotator, at about y = 20 to 138.8 um.
+That leaves 257 um of every column beside its table for the south port
+registers. Between the sine-table row and the lower macro row a band free of
+SRAMs, about 600 um high, runs the whole length of the strip. It carries the eastbound rotated spectra (up to 7 x
+34 = 238 wires at the last column boundary), the register bus and the frame
+timer's broadcast on Metal1 to Metal4, so no long net crosses an SRAM. The APB
+slave, the bridge, the frame timer and the ``epoch`` register sit at the west
+end, and the transport registers at the east edge.
+
+==========  ===================================================  ====  ==========================================
+Edge        Ports                                                Pins  Placement
+==========  ===================================================  ====  ==========================================
+north       ``sample_*``                                         136   in each lane's column
+south       ``frame_*``, ``spectrum_*``, ``clk``                 433   in each lane's column, ``clk`` at the middle
+east        ``rotated_*``                                        272   in lane order, within the SRAM-free band
+west        APB, ``epoch``, ``pclk``, resets, test ports         123   below lane 0's delay buffer
+==========  ===================================================  ====  ==========================================
+
+Lane 7's delay buffer reaches the east edge and lane 0's the west edge, which
+is why those edges keep their pins clear of the macro rows.
+
+Power grid
+----------
+
+Metal1 rails follow the standard-cell rows. TopMetal1 straps run north to
+south over the whole core and are the block's supply pins. Over every SRAM,
+Metal5 straps run east to west, crossing the macro's Metal4 supply pins, and
+join the TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the
+chip. The static drop limit is 3% of the supply on each rail. That is the
+specification's figure for this block alone, because the chip's own grid drop
+adds to it. The analysis feeds the grid where the chip's TopMetal2 straps cross the
+block's TopMetal1 pins.
+
+Timing budgets
+--------------
+
+The port budgets are measured against the mean clock arrival, so the clock
+insertion delay at a port register counts inside them. The time left inside
+the block is the period less the external delay and the setup uncertainty.
+
+=========================  =========  =============  ============================
+Interface                  Clock      External (ns)  Inside the block (ns)
+=========================  =========  =============  ============================
+samples in                 ``clk``    3.1            7.8125 - 3.1 - 0.25 = 4.46
+spectra in                 ``clk``    3.5            7.8125 - 3.5 - 0.25 = 4.06
+``epoch`` in               ``clk``    4.3            7.8125 - 4.3 - 0.25 = 3.26
+frames out                 ``clk``    3.1            4.46
+rotated spectra out        ``clk``    3.9            7.8125 - 3.9 - 0.25 = 3.66
+APB in and out             ``pclk``   10             20 - 10 - 0.6 = 9.4
+every port, scan shift     both       16             40 - 16 - 0.25 = 23.75 (23.4 on ``pclk``)
+=========================  =========  =============  ============================
+
+Every port is registered inside the block, so these budgets hold only the
+wire between pin and register and the register's own delays. The sample
+inputs have the longest wire, about 0.5 mm (see `Floorplan`_).
+
+The internal paths we expect to bind have these plans:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Plan
+   * - 512x64 read data to its capture register
+     - Multicycle of two under the fixed schedule, 15.625 - 6.73 - 0.25 =
+       8.6 ns for wire and setup. The written reason for the exception is the
+       fixed schedule, which the wrapper's assertion checks.
+   * - 256x32 read data to stage 2
+     - Single cycle, 7.8125 - 0.25 - 5.44 = 2.1 ns for wire and setup, with
+       no logic in between.
+   * - Lane 0's rotated spectrum to the east edge
+     - From stage 5 at x = 337 um to the transport register at 5,390 um,
+       about 5.1 mm in one cycle. Repeated, it takes about 2.5 ns of the
+       7.56 ns.
+   * - Read-pointer update at a frame boundary
+     - Both candidates are built during the slot, and the boundary cycle holds
+       one 2:1 select.
+   * - ``epoch``
+     - 3.26 ns to a register at the west edge, then sent along the strip in as
+       many stages as needed, since the switch index leaves at least 292
+       cycles.
+   * - Complex multiply
+     - Two stages, the partial sums of the 16 x 17 products and then the
+       join, rounding and saturation.
+   * - Hold into the SRAMs
+     - 0.85 to 1.38 ns of hold at the slow corner on address and data, met
+       with delay cells. Hold uncertainty is 0.05 ns.
+
+Reference model
+---------------
+
+``model/penola_model.py`` models one lane at frame and channel level: the
+delay model with epochs and saturation, the step, replay and deferral rules
+driven by the received count ``W`` from a trace, the frames' samples from an
+input stream, the slopes, the table, the fold and the rotation with its
+rounding and saturation, and the drop of replay spectra. ``model/sine_table.py``
+writes the expected table, one hex word per line, for the testbench to load
+over APB. ``python3 model/test_penola_model.py`` checks the model on
+hand-worked cases. The frame scheduler's replay rules and its read-pointer
+pipeline are also checked in Murphi (``model/murphi/``).
+
+Revision B
+----------
+
+Revision B adds a delay acceleration, summed into the rate every frame, and a
+phase offset at the start of the slope, in the two registers that revision A
+reserves. It has about 8% more logic in the delay-model and phase regions. It
+is built from a patch to a copy of the RTL and placed and routed again in
+revision A's outline, with the same pins, macro placement and power grid.
