@@ -70,12 +70,14 @@ module delay_model (
     wire        switch_hit;
     wire        sum_low;
     wire        sum_high;
+    wire        pending_high;
     wire [31:0] pending_limited;
 
     assign next_index = index + 16'd1;
     assign switch_hit = pending_valid & (next_index == pending_index);
     assign sum_low = sum[33];
     assign sum_high = ~sum[33] & (sum[32] | (sum[31] & (|sum[30:0])));
+    assign pending_high = pending_delay[31] & (|pending_delay[30:0]);
     assign pending_limited = pending_delay[31] ? DELAY_LIMIT : pending_delay;
 
     always @(posedge clk or negedge rst_n) begin
@@ -118,7 +120,7 @@ module delay_model (
         end else begin
             ready <= ~advance & (ready | step_valid);
             low_pulse <= step_valid & ~switch_hit & sum_low;
-            high_pulse <= step_valid & ~switch_hit & sum_high;
+            high_pulse <= step_valid & (switch_hit ? pending_high : sum_high);
         end
     end
 
