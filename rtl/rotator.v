@@ -80,14 +80,12 @@ module rotator (
     end
 
     // Stage 4, half products
-    wire signed [25:0] real_low_in = {{10{data_3[15]}}, data_3[15:0]};
-    wire signed [25:0] imag_low_in = {{10{data_3[31]}}, data_3[31:16]};
-    wire signed [25:0] cosine_low = {17'd0, cosine[8:0]};
-    wire signed [25:0] sine_low = {17'd0, sine[8:0]};
-    wire signed [23:0] real_high_in = {{8{data_3[15]}}, data_3[15:0]};
-    wire signed [23:0] imag_high_in = {{8{data_3[31]}}, data_3[31:16]};
-    wire signed [23:0] cosine_high = {{16{cosine[16]}}, cosine[16:9]};
-    wire signed [23:0] sine_high = {{16{sine[16]}}, sine[16:9]};
+    wire signed [15:0] real_in = data_3[15:0];
+    wire signed [15:0] imag_in = data_3[31:16];
+    wire signed [9:0]  cosine_low = {1'b0, cosine[8:0]};
+    wire signed [9:0]  sine_low = {1'b0, sine[8:0]};
+    wire signed [7:0]  cosine_high = cosine[16:9];
+    wire signed [7:0]  sine_high = sine[16:9];
 
     reg signed [25:0] real_low;
     reg signed [25:0] imag_low;
@@ -101,10 +99,10 @@ module rotator (
             real_high <= 24'sd0;
             imag_high <= 24'sd0;
         end else begin
-            real_low <= real_low_in * cosine_low + imag_low_in * sine_low;
-            imag_low <= imag_low_in * cosine_low - real_low_in * sine_low;
-            real_high <= real_high_in * cosine_high + imag_high_in * sine_high;
-            imag_high <= imag_high_in * cosine_high - real_high_in * sine_high;
+            real_low <= real_in * cosine_low + imag_in * sine_low;
+            imag_low <= imag_in * cosine_low - real_in * sine_low;
+            real_high <= real_in * cosine_high + imag_in * sine_high;
+            imag_high <= imag_in * cosine_high - real_in * sine_high;
         end
     end
 
