@@ -1,0 +1,86 @@
+# Physical flow: one make target per stage, each from the previous stage's saved database.
+# A stage is redone when the content of its inputs changes: each keeps a file of their
+# checksums, whose date moves only when a checksum does.
+
+DESIGN ?= penola_dsc
+FLOW_BUILD ?= build/$(DESIGN)
+export DESIGN FLOW_BUILD THREADS
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC = constraints/$(DESIGN).func.sdc
+SDC_FILES = $(wildcard constraints/$(DESIGN).*.sdc)
+FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
+LOGS = $(FLOW_BUILD)/logs
+
+.PHONY: synth floorplan place cts grt route finish gds FORCE
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+finish gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/layout.png
+
+# Checksums of a stage's inputs, rewritten only when they differ
+define checksums
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(sort $(1)); $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(FLOW_BUILD)/1_synth.sum: FORCE
+	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(SYNTH_RUN) $(DESIGN) $(FLOW_BUILD) $(FUNC_SDC) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^area' $(LOGS)/1_synth.log
+
+$(FLOW_BUILD)/2_floorplan.sum: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl)
+
+$(FLOW_BUILD)/3_place.sum: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl)
+
+$(FLOW_BUILD)/4_cts.sum: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/lib/report.tcl)
+
+$(FLOW_BUILD)/5_1_grt.sum: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/grt.tcl flow/$(DESIGN)/eco.tcl flow/lib/report.tcl)
+
+$(FLOW_BUILD)/5_2_route.sum: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/route.tcl)
+
+$(FLOW_BUILD)/6_final.sum: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call checksums,$< $(FLOW_LIB) flow/lib/finish.tcl flow/lib/merge_gds.py flow/lib/picture.tcl)
+
+# A stage runs its script and leaves its database last, so a failed run leaves none
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.sum
+	$(PNR_RUN) flow/lib/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sum
+	$(PNR_RUN) flow/lib/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -30 $(LOGS)/3_place.log; exit 1; }
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sum
+	$(PNR_RUN) flow/lib/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -30 $(LOGS)/4_cts.log; exit 1; }
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sum
+	$(PNR_RUN) flow/lib/grt.tcl > $(LOGS)/5_1_grt.log 2>&1 || { tail -30 $(LOGS)/5_1_grt.log; exit 1; }
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sum
+	$(PNR_RUN) flow/lib/route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sum
+	$(PNR_RUN) flow/lib/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/lib/merge_gds.py
+	$(GDS_RUN) flow/lib/merge_gds.py -rd def=$(FLOW_BUILD)/6_final.def -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/6_final.odb flow/lib/picture.tcl
+	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$@ $(PICTURE_RUN) flow/lib/picture.tcl > $(LOGS)/6_picture.log 2>&1 || { tail -30 $(LOGS)/6_picture.log; exit 1; }
+
+# Picture of any saved stage, for looking at work in progress: make picture STAGE=3_place
+STAGE ?= 3_place
+.PHONY: picture
+picture:
+	DEF=$(FLOW_BUILD)/$(STAGE).def IMAGE=$(FLOW_BUILD)/$(STAGE).png $(PICTURE_RUN) flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || { tail -30 $(LOGS)/picture_$(STAGE).log; exit 1; }

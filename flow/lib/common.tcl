@@ -1,0 +1,60 @@
+# Shared steps of the stage scripts
+
+set design_name $::env(DESIGN)
+set results $::env(FLOW_BUILD)
+set reports $results/reports
+file mkdir $reports
+source flow/$design_name/setup.tcl
+set_thread_count $::env(THREADS)
+
+proc read_views {} {
+    global tech_lef cell_lefs corner_libs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Timing set-up that every stage repeats after loading its database
+proc read_timing {} {
+    global sdc_file rc_script dont_use_cells
+    read_sdc $sdc_file
+    source $rc_script
+    set_dont_use $dont_use_cells
+}
+
+# Needs the tracks, so it comes after the floorplan
+proc set_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc load_stage {name} {
+    global results
+    read_views
+    read_db $results/$name.odb
+    read_timing
+    set_layers
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb.part
+    write_def $results/$name.def.part
+    file rename -force $results/$name.def.part $results/$name.def
+    file rename -force $results/$name.odb.part $results/$name.odb
+}
+
+proc micron {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

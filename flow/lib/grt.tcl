@@ -1,0 +1,26 @@
+# Stage 5.1: global route, repairs on its wires, antennas and fill
+
+source flow/lib/common.tcl
+load_stage 4_cts
+
+# Capacity
+# Metal2 and Metal3 carry most pin access, so they keep more room back.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# The stage fails on overflow, so detailed routing never starts from a congested route.
+global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+source flow/$design_name/eco.tcl
+
+# Fill without decap, which breaks Metal1 spacing beside some cells
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+source flow/lib/report.tcl
+report_stage 5_1_grt
+save_stage 5_1_grt

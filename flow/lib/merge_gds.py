@@ -1,0 +1,45 @@
+# KLayout script: the final DEF and the layouts of its cells and macros as one GDS.
+# Run as: klayout -zz -r merge_gds.py -rd def=DEF -rd out=GDS
+import os
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+macros = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+
+# The technology's LEF paths count from the DEF's folder, so every LEF is named in full here
+# and the map file by its absolute path.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
+lefdef.read_lef_with_def = False
+lefdef.lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+                    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
+                   [os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef") for macro in macros]
+
+layout = pya.Layout()
+layout.read(def, options)
+top = layout.top_cell()
+
+# Cell layouts replace the LEF abstracts of the same name
+cells = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + \
+        [os.path.join(kit, "sg13g2_sram", "gds", macro + ".gds") for macro in macros]
+for path in cells:
+    library = pya.Layout()
+    library.read(path)
+    for cell in library.each_cell():
+        target = layout.cell(cell.name)
+        if target is None or target.cell_index() == top.cell_index():
+            continue
+        target.clear()
+        target.copy_tree(cell)
+
+missing = [cell.name for cell in layout.each_cell()
+           if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA")]
+if missing:
+    print("cells without a layout: " + " ".join(sorted(set(missing))[:20]))
+
+layout.write(out)
+print("wrote " + out)

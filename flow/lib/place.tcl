@@ -1,0 +1,24 @@
+# Stage 3: placement, scan chains and electrical repair
+
+source flow/lib/common.tcl
+load_stage 2_floorplan
+
+# A first placement gives the registers' places for the chains.
+global_placement -density $place_density -skip_io
+source flow/lib/scan_stitch.tcl
+
+# Timing-driven placement of the stitched netlist
+estimate_parasitics -placement
+global_placement -timing_driven -density $place_density -skip_initial_place
+
+# Electrical repair
+# scan_en is under case analysis in the flow's mode, so its buffer tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/lib/report.tcl
+report_stage 3_place
+save_stage 3_place

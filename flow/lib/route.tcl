@@ -1,0 +1,9 @@
+# Stage 5.2: detailed route
+
+source flow/lib/common.tcl
+load_stage 5_1_grt
+
+detailed_route -output_drc $reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+check_antennas -report_file $reports/5_2_route.antenna.rpt
+
+save_stage 5_2_route
