@@ -104,14 +104,15 @@ rate are 0. For every later index
   switch index of a pending epoch, where ``P`` is that epoch's pending set,
 * otherwise ``M(k) = M(k-1) + rate``, saturated to the range 0.0 to 512.0.
 
-Saturation sets a status bit. A pending delay above 512.0 is taken as 512.0.
+Saturation sets a status bit. A pending delay above 512.0 is taken as 512.0
+and sets the bit for saturation at 512.
 The model advances once per frame index, so replays and empty slots never
 move it, and every lane holds the same delay for the same index when given
 the same registers.
 
-The integer delay of frame ``k`` is normally ``floor(M(k))``. When it
-differs from ``D(k-1)``, the integer delay actually used for the previous
-index, the lane takes a delay step, described next.
+The integer delay of frame ``k``, written ``D(k)`` or ``D_used(k)``, is normally
+``floor(M(k))``. When that differs from ``D(k-1)``, the integer delay actually
+used for the previous index, the lane takes a delay step, described next.
 
 Delay steps and replay
 ----------------------
@@ -156,14 +157,15 @@ Spectra and rotation
 --------------------
 
 The filterbank returns one spectrum of 256 channels for every frame sent,
-replays included, in the order sent and within 1,536 cycles of the end of
-the frame. A spectrum's channels come in order 0 to 255 on beats with
+replays included, in the order sent, with its last channel within 1,536
+cycles of the end of the frame. A spectrum's channels come in order 0 to 255 on beats with
 ``spectrum_valid`` high, which need not be consecutive. ``spectrum_first``
 is high on channel 0. ``spectrum_replay`` is the ``frame_replay`` of the
 frame, held for the whole spectrum, and the lane takes it from channel 0.
 
-For every frame it sends the lane queues a phase slope (up to 8 are
-outstanding). The slope is the residual delay
+For every frame it sends, replays included, the lane queues a phase slope
+(up to 8 are outstanding). A push into a full queue is lost and sets the
+overflow status bit. The slope is the residual delay
 
 ``r(k) = M(k) - D_used(k)``
 
@@ -211,7 +213,7 @@ same on every lane.
 
 The ``m``-th rotated spectrum of every lane after ``rst_n`` belongs to the
 same frame index (``m + 2``, counting from 1), as long as no spectrum is
-dropped. Lanes can be up to 8 spectra apart after a step, and the beamformer
+dropped for want of a slope. Lanes can be up to 8 spectra apart after a step, and the beamformer
 must buffer that skew.
 
 Registers
@@ -248,14 +250,15 @@ Offset        Name          Access  Contents
 0x018         STATUS        W1C     sticky: ``[0]`` delay saturated at 0, ``[1]`` saturated at 512,
                                     ``[2]`` step deferred, ``[3]`` spectrum dropped, ``[4]`` slope
                                     queue overflow, ``[5]`` buffer overflow
-0x01C         DEFER_COUNT   RC      ``[15:0]`` deferred steps, saturating, a write clears it
-0x020         DROP_COUNT    RC      ``[15:0]`` dropped spectra, saturating, a write clears it
+0x01C         DEFER_COUNT   WC      ``[15:0]`` deferred steps, saturating, a write clears it
+0x020         DROP_COUNT    WC      ``[15:0]`` dropped spectra, saturating, a write clears it
 0x024         FRAME_INDEX   RO      ``[15:0]`` index of the last normal frame sent
 0x028         USED_DELAY    RO      ``[9:0]`` integer delay of the last frame sent
 0x400-0x7FC   SINE_TABLE    RW      word ``i`` at ``0x400 + 4i``, ``S(i)`` in ``[31:16]``, ``C(i)`` in ``[15:0]``
 ============  ============  ======  ============================================================
 
-A status event and a write-one-to-clear in the same cycle leave the bit set.
+WC registers are read-only counters that any write clears. A status event
+and a write-one-to-clear in the same cycle leave the bit set.
 A count event and a clearing write that meet may be taken in either order.
 The sine table keeps its contents through ``rst_n``.
 
@@ -286,16 +289,22 @@ Resets
 asserts asynchronously and is released through two register stages of its
 own clock, which ``test_mode`` bypasses.
 
-==========  ===============  ==========================================================
-Reset       Minimum length   Effect
-==========  ===============  ==========================================================
-``rst_n``   2,048 ``clk``    every lane and shared ``clk`` logic is cleared, sample and
-                             spectrum inputs are ignored, every valid output is low, and
-                             an APB access to a ``clk``-domain register or table ends with
-                             ``apb_slverr`` and no effect
-``presetn`` 16 ``pclk``      the APB slave is cleared, ``apb_ready`` and ``apb_slverr``
-                             are low, and a transfer in progress is abandoned
-==========  ===============  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 2,048 ``clk`` cycles
+     - Every lane and the shared ``clk`` logic are cleared, sample and
+       spectrum inputs are ignored, every valid output is low, and an APB
+       access to a ``clk``-domain register or table ends with
+       ``apb_slverr`` and no effect.
+   * - ``presetn``
+     - 16 ``pclk`` cycles
+     - The APB slave is cleared, ``apb_ready`` and ``apb_slverr`` are low,
+       and a transfer in progress is abandoned.
 
 The minimum length of ``rst_n`` is longer than the filterbank's latency plus
 one frame, so spectra still in flight arrive while the inputs are ignored.
@@ -319,4 +328,5 @@ Modes
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both
 are 1 and both clocks run at 25 MHz. The block has 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, and the ``pclk`` domain is on chain 15.
-While ``scan_en`` is 1 no SRAM is enabled.
+While ``scan_en`` is 1 no SRAM is enabled. Capture cycles in test mode can
+still write the sine tables, so they must be loaded again after a scan test.
