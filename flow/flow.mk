@@ -74,7 +74,7 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sum
 	$(PNR_RUN) flow/lib/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/lib/merge_gds.py
-	$(GDS_RUN) flow/lib/merge_gds.py -rd def=$(FLOW_BUILD)/6_final.def -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+	$(GDS_RUN) flow/lib/merge_gds.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
 
 $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/6_final.odb flow/lib/picture.tcl
 	DEF=$(FLOW_BUILD)/6_final.def IMAGE=$@ $(PICTURE_RUN) flow/lib/picture.tcl > $(LOGS)/6_picture.log 2>&1 || { tail -30 $(LOGS)/6_picture.log; exit 1; }

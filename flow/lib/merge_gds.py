@@ -1,5 +1,5 @@
 # KLayout script: the final DEF and the layouts of its cells and macros as one GDS.
-# Run as: klayout -zz -r merge_gds.py -rd def=DEF -rd out=GDS
+# Run as: klayout -zz -r merge_gds.py -rd def_file=DEF -rd out=GDS
 import os
 import pya
 
@@ -20,26 +20,23 @@ lefdef.lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"
                    [os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef") for macro in macros]
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cell layouts replace the LEF abstracts of the same name
+# Cell layouts replace the LEF abstracts of the same name. The SRAMs share their bit-cell kit,
+# which is read once per file and merged by name.
 cells = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + \
         [os.path.join(kit, "sg13g2_sram", "gds", macro + ".gds") for macro in macros]
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cells:
-    library = pya.Layout()
-    library.read(path)
-    for cell in library.each_cell():
-        target = layout.cell(cell.name)
-        if target is None or target.cell_index() == top.cell_index():
-            continue
-        target.clear()
-        target.copy_tree(cell)
+    layout.read(path, merge)
 
+# The kit's SRAM views hold empty placeholder cells of the bit-cell kit
 missing = [cell.name for cell in layout.each_cell()
-           if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA")]
+           if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT_")]
 if missing:
-    print("cells without a layout: " + " ".join(sorted(set(missing))[:20]))
+    raise SystemExit("cells without a layout: " + " ".join(sorted(missing)[:20]))
 
 layout.write(out)
 print("wrote " + out)

@@ -4,6 +4,15 @@ source flow/lib/common.tcl
 load_stage 5_1_grt
 
 detailed_route -output_drc $reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# Nets that the router's own cure left get diodes and are routed again.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    global_connect
+    detailed_placement
+    detailed_route -output_drc $reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+}
 check_antennas -report_file $reports/5_2_route.antenna.rpt
 
 save_stage 5_2_route
