@@ -8,3 +8,4 @@ all: bench
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include checks/checks.mk

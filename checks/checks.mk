@@ -1,0 +1,80 @@
+# Own checks: floorplan and scan plan of the placed design, utilization, scan shift, reset X
+
+CHECK_BUILD = build/checks
+CHECK_PYTHON ?= python3
+CHECK_OPENROAD = $(OPENROAD) -no_splash -exit
+CHECK_SIM = env SIM_TOOL=$(SIM_TOOL) tools/sim_netlist.sh
+export CHECK_SIM
+
+# Inputs: the placed DEF, the routed DEF and the stitched netlist of the flow
+CHECK_DEF ?= $(FLOW_BUILD)/3_place.def
+CHECK_REVISION ?= A
+UTILIZATION_DEF ?= $(FLOW_BUILD)/6_final.def
+CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
+XPROP_NETLIST ?= $(CHECK_NETLIST)
+
+# An OpenROAD run whose log keeps only the check's own lines
+define layout_check
+	@mkdir -p $(CHECK_BUILD)
+	@CHECK_ARGS="$(2)" $(CHECK_OPENROAD) $(1) > $(CHECK_BUILD)/$(3).log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(CHECK_BUILD)/$(3).log; exit $$status
+endef
+
+.PHONY: checks check-floorplan check-utilization check-scan-shift check-xprop check-negative
+checks: check-floorplan check-utilization check-scan-shift check-xprop
+
+# BEFORE_STITCHING=1 lets a stage ahead of scan stitching pass without chains.
+check-floorplan:
+	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
+
+check-utilization:
+	$(call layout_check,checks/utilization.tcl,-def $(UTILIZATION_DEF) -design $(DESIGN),utilization)
+
+check-scan-shift: $(filter $(CHECK_BUILD)/%,$(CHECK_NETLIST))
+	$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECK_BUILD)/scan_shift
+
+check-xprop: $(filter $(CHECK_BUILD)/%,$(XPROP_NETLIST))
+	$(CHECK_PYTHON) checks/xprop.py --netlist $(XPROP_NETLIST) --build $(CHECK_BUILD)/xprop
+
+# Netlist of a saved stage, for the simulations ahead of routing: make check-scan-shift CHECK_NETLIST=build/checks/3_place.v
+$(CHECK_BUILD)/%.v: $(FLOW_BUILD)/%.def checks/write_netlist.tcl
+	$(call layout_check,checks/write_netlist.tcl,-def $< -out $@ -design $(DESIGN),write_netlist_$*)
+
+# Every check must fail on its bad input with the expected line, and pass on the good one.
+NEGATIVE = $(CHECK_BUILD)/negative
+CASES = tests/cases/checks
+
+comma := ,
+
+# $(call expect,NAME,PASS or FAIL,EXPECTED LINE,COMMAND)
+define expect
+	@mkdir -p $(NEGATIVE)
+	@$(4) > $(NEGATIVE)/$(1).log 2>&1; status=$$?; \
+	if [ "$(2)" = FAIL ] && [ $$status -eq 0 ]; then echo "$(1): passed, expected a failure"; exit 1; fi; \
+	if [ "$(2)" = PASS ] && [ $$status -ne 0 ]; then echo "$(1): failed, expected a pass"; tail -5 $(NEGATIVE)/$(1).log; exit 1; fi; \
+	if ! grep -qF -- '$(3)' $(NEGATIVE)/$(1).log; then echo "$(1): no line '$(3)'"; tail -5 $(NEGATIVE)/$(1).log; exit 1; fi; \
+	echo "$(1): $(2) as expected, '$(3)'"
+endef
+
+FLOORPLAN_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/floorplan.tcl
+UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utilization.tcl
+SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
+XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
+
+check-negative:
+	$(call expect,floorplan_good,PASS,FLOORPLAN PASS,$(call FLOORPLAN_RUN,floorplan_good.def))
+	$(call expect,floorplan_pin_side,FAIL,pins: sample_valid[1] is on the south,$(call FLOORPLAN_RUN,floorplan_pin_side.def))
+	$(call expect,floorplan_macro_r90,FAIL,is R90$(comma) expected R0 or MX,$(call FLOORPLAN_RUN,floorplan_macro_r90.def))
+	$(call expect,floorplan_over_ceiling,FAIL,of the core is over the bound of 65.0%,$(call FLOORPLAN_RUN,floorplan_over_ceiling.def,-revision B))
+	$(call expect,floorplan_broken_chain,FAIL,chains: chain 3 is broken after chain3_reg,$(call FLOORPLAN_RUN,floorplan_broken_chain.def))
+	$(call expect,floorplan_unstitched,FAIL,chains: not stitched,$(call FLOORPLAN_RUN,floorplan_unstitched.def))
+	$(call expect,floorplan_before_stitching,PASS,the stage precedes stitching,$(call FLOORPLAN_RUN,floorplan_unstitched.def,-before_stitching))
+	$(call expect,floorplan_top_metal2,FAIL,specialnets VDD uses TopMetal2,$(call FLOORPLAN_RUN,floorplan_top_metal2.def))
+	$(call expect,utilization_good,PASS,FIGURE utilization_pct 46.34,$(call UTILIZATION_RUN,floorplan_good.def))
+	$(call expect,utilization_over_ceiling,FAIL,is over the ceiling of 65.0%,$(call UTILIZATION_RUN,floorplan_over_ceiling.def))
+	$(call expect,scan_good,PASS,SCAN_SHIFT PASS,$(call SCAN_RUN,scan_good.v))
+	$(call expect,scan_broken,FAIL,chain 1 is broken after chain1_a,$(call SCAN_RUN,scan_broken.v))
+	$(call expect,scan_no_enable,FAIL,chain 0: bit,$(call SCAN_RUN,scan_no_enable.v))
+	$(call expect,scan_sram_enabled,FAIL,A_MEN of lane[0].u_lane.u_sine_table.u_macro is 1,$(call SCAN_RUN,scan_sram_enabled.v))
+	$(call expect,xprop_good,PASS,XPROP PASS,$(call XPROP_RUN,xprop_good.v))
+	$(call expect,xprop_unreset,FAIL,frame_replay = x,$(call XPROP_RUN,xprop_unreset.v))
