@@ -6,7 +6,8 @@ DESIGN ?= penola_dsc
 FLOW_BUILD ?= build/$(DESIGN)
 export DESIGN FLOW_BUILD THREADS
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The RTL list is design.json's, or the ordered file list beside the RTL while there is none
+RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; elif [ -f rtl/files.f ]; then cat rtl/files.f; fi)
 FUNC_SDC = constraints/$(DESIGN).func.sdc
 SDC_FILES = $(wildcard constraints/$(DESIGN).*.sdc)
 FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
@@ -29,12 +30,14 @@ define checksums
 endef
 
 $(FLOW_BUILD)/1_synth.sum: FORCE
-	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/lib/cell_counts.py)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
 	$(SYNTH_RUN) $(DESIGN) $(FLOW_BUILD) $(FUNC_SDC) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area' $(LOGS)/1_synth.log
+	@mkdir -p $(FLOW_BUILD)/reports
+	python3 flow/lib/cell_counts.py $@ > $(FLOW_BUILD)/reports/1_synth.units.txt
 
 $(FLOW_BUILD)/2_floorplan.sum: $(FLOW_BUILD)/1_synth.v FORCE
 	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl)

@@ -45,6 +45,8 @@ def unit_of_name(name):
     name = re.sub(r"\$.*$", "", name)
     parts = name.split(".")
     if re.fullmatch(r"\w+\[\d+\]", parts[0]) and len(parts) > 2:
+        if len(parts) > 4:
+            return "lane." + ".".join(parts[2:4])
         return "lane." + parts[2] if len(parts) > 3 else "lane"
     return parts[0] if len(parts) > 1 else "top"
 

@@ -1,6 +1,9 @@
 # Stage 6: the final database, and routed timing on extracted wires
 
 source flow/lib/common.tcl
+
+# The tree is built: clocks are propagated and port budgets count from its mean arrival.
+set ::clock_tree_built 1
 load_stage 5_2_route
 
 # Saved ahead of extraction, which drops the router's patches

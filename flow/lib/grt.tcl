@@ -1,6 +1,9 @@
 # Stage 5.1: global route, repairs on its wires, antennas and fill
 
 source flow/lib/common.tcl
+
+# The tree is built: clocks are propagated and port budgets count from its mean arrival.
+set ::clock_tree_built 1
 load_stage 4_cts
 
 # Capacity

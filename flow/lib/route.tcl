@@ -1,6 +1,9 @@
 # Stage 5.2: detailed route
 
 source flow/lib/common.tcl
+
+# The tree is built: clocks are propagated and port budgets count from its mean arrival.
+set ::clock_tree_built 1
 load_stage 5_1_grt
 
 detailed_route -output_drc $reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
