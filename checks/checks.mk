@@ -36,8 +36,10 @@ check-scan-shift: $(filter $(CHECK_BUILD)/%,$(CHECK_NETLIST))
 check-xprop: $(filter $(CHECK_BUILD)/%,$(XPROP_NETLIST))
 	$(CHECK_PYTHON) checks/xprop.py --netlist $(XPROP_NETLIST) --build $(CHECK_BUILD)/xprop
 
-# Netlist of a saved stage, for the simulations ahead of routing: make check-scan-shift CHECK_NETLIST=build/checks/3_place.v
-$(CHECK_BUILD)/%.v: $(FLOW_BUILD)/%.def checks/write_netlist.tcl
+# Netlist of a saved stage, for the simulations ahead of routing:
+# make check-scan-shift CHECK_NETLIST=build/checks/penola_dsc/3_place.v
+$(CHECK_BUILD)/$(notdir $(FLOW_BUILD))/%.v: $(FLOW_BUILD)/%.def checks/write_netlist.tcl
+	@mkdir -p $(@D)
 	$(call layout_check,checks/write_netlist.tcl,-def $< -out $@ -design $(DESIGN),write_netlist_$*)
 
 # Every check must fail on its bad input with the expected line, and pass on the good one.
@@ -67,6 +69,8 @@ check-negative:
 	$(call expect,floorplan_macro_r90,FAIL,is R90$(comma) expected R0 or MX,$(call FLOORPLAN_RUN,floorplan_macro_r90.def))
 	$(call expect,floorplan_over_ceiling,FAIL,of the core is over the bound of 65.0%,$(call FLOORPLAN_RUN,floorplan_over_ceiling.def,-revision B))
 	$(call expect,floorplan_broken_chain,FAIL,chains: chain 3 is broken after chain3_reg,$(call FLOORPLAN_RUN,floorplan_broken_chain.def))
+	$(call expect,floorplan_chain_clock,FAIL,chains: chain3_reg is clocked by pclk but is on chain 3,$(call FLOORPLAN_RUN,floorplan_chain_clock.def))
+	$(call expect,floorplan_sync_end,FAIL,chains: chain 14 ends on chain14_reg$(comma) the first stage of a synchronizer,$(call FLOORPLAN_RUN,floorplan_sync_end.def))
 	$(call expect,floorplan_unstitched,FAIL,chains: not stitched,$(call FLOORPLAN_RUN,floorplan_unstitched.def))
 	$(call expect,floorplan_before_stitching,PASS,the stage precedes stitching,$(call FLOORPLAN_RUN,floorplan_unstitched.def,-before_stitching))
 	$(call expect,floorplan_top_metal2,FAIL,specialnets VDD uses TopMetal2,$(call FLOORPLAN_RUN,floorplan_top_metal2.def))

@@ -133,7 +133,7 @@ def main():
         os.makedirs(options.build, exist_ok=True)
         bench = os.path.join(options.build, "%s_tb.sv" % NAME)
         write_testbench(bench, netlist, options.reset_cycles, options.preset_cycles, options.idle_cycles)
-        print("%s: %s, %d cells, resets of %d clk and %d pclk cycles, %d idle cycles, %d reads" % (
+        print("%s: %s, %d instances, resets of %d clk and %d pclk cycles, %d idle cycles, %d reads" % (
             NAME, options.netlist, len(netlist.instances), options.reset_cycles, options.preset_cycles,
             options.idle_cycles, len(READS)))
         files = kit_models(macros) + [options.netlist, bench]
