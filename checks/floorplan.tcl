@@ -648,8 +648,14 @@ while {[gets $channel line] >= 0} {
         set section ""
         continue
     }
-    if {$section ni {PINS SPECIALNETS NETS}} continue
     if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set current $name }
+    if {$section eq "VIAS"} {
+        foreach word [regexp -all -inline {[A-Za-z_][^\s()]*} $line] {
+            if {$word in $banned_layers} { dict set banned_vias $current 1 }
+        }
+        continue
+    }
+    if {$section ni {PINS SPECIALNETS NETS}} continue
     foreach word [regexp -all -inline {[A-Za-z_][^\s()]*} $line] {
         if {$word in $banned_layers || [dict exists $banned_vias $word]} {
             violation layers "[string tolower $section] [string map {\\ {}} $current] uses $word (line $line_number)"
