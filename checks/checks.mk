@@ -1,5 +1,7 @@
 # Own checks: floorplan and scan plan of the placed design, utilization, scan shift, reset X
 
+DESIGN ?= penola_dsc
+FLOW_BUILD ?= build/$(DESIGN)
 CHECK_BUILD = build/checks
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_splash -exit
