@@ -25,6 +25,11 @@ proc read_views {} {
 proc read_timing {} {
     global sdc_file rc_script dont_use_cells
     read_sdc $sdc_file
+
+    # Scan shift times the resets' release at the synchronizers' first stages, which the
+    # functional mode leaves out. The path is the same in both modes, so the flow repairs it.
+    unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+
     source $rc_script
     set_dont_use $dont_use_cells
 }

@@ -1,4 +1,4 @@
-# Stage 5.1: global route, repairs on its wires, antennas and fill
+# Stage 5.1: global route, repairs on its wires and antennas
 
 source flow/lib/common.tcl
 
@@ -17,11 +17,6 @@ global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 source flow/$design_name/eco.tcl
-
-# Fill without decap, which breaks Metal1 spacing beside some cells
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 estimate_parasitics -global_routing
 source flow/lib/report.tcl
