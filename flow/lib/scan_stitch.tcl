@@ -2,8 +2,9 @@
 # Registers of each clock are cut into chains of equal length. A chain runs east along one
 # band of the core and comes back west along the band below it, so that its input and its
 # output both sit near the test pins on the west edge. A register whose output feeds nothing
-# but the D pin of one other register (the first stage of a synchronizer, for one) is kept
-# just ahead of that register, so that no chain ends on it or takes its output elsewhere.
+# but the D pin of one other register of its clock (the first stage of a synchronizer, for
+# one) is kept just ahead of that register, so that no chain ends on it or takes its output
+# elsewhere.
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_flops]
@@ -40,6 +41,10 @@ foreach inst [$block getInsts] {
     dict lappend by_clock [clock_port [pin_net $inst CLK]] $inst
 }
 dict for {clock insts} $by_clock {
+    set same_clock [dict create]
+    foreach inst $insts {
+        dict set same_clock $inst 1
+    }
     foreach inst $insts {
         set data_net [pin_net $inst D]
         if {$data_net eq "NULL"} continue
@@ -47,7 +52,7 @@ dict for {clock insts} $by_clock {
             if {![$iterm isOutputSignal]} continue
             set source [$iterm getInst]
             if {[[$source getMaster] getName] ni $scan_masters} continue
-            if {$source eq $inst || [dict exists $follower $source]} continue
+            if {$source eq $inst || [dict exists $follower $source] || ![dict exists $same_clock $source]} continue
             set loads [lmap term [$data_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
             if {[llength $loads] == 1 && [llength [$data_net getBTerms]] == 0} {
                 dict set follower $source $inst
