@@ -12,10 +12,17 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Physical views as the layout reads them: the platform's, else the kit's
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef -tech $platform/sg13g2_tech.lef
+read_lef -library $platform/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+    set lef $platform/$macro.lef
+    if {![file exists $lef]} {
+        set lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+    read_lef -library $lef
 }
 
 # Cells
