@@ -15,9 +15,17 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.read_lef_with_def = False
-lefdef.lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-                    os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
-                   [os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef") for macro in macros]
+
+
+def view(kind, name, kit_folder):
+    """The platform's view, which sign-off reads too, else the kit's"""
+    path = os.path.join(platform, kind, name)
+    return path if os.path.exists(path) else os.path.join(kit, kit_folder, kind, name)
+
+
+lefdef.lef_files = [view("lef", "sg13g2_tech.lef", "sg13g2_stdcell"),
+                    view("lef", "sg13g2_stdcell.lef", "sg13g2_stdcell")] + \
+                   [view("lef", macro + ".lef", "sg13g2_sram") for macro in macros]
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -25,8 +33,8 @@ top = layout.top_cell()
 
 # Cell layouts replace the LEF abstracts of the same name. The SRAMs share their bit-cell kit,
 # which is read once per file and merged by name.
-cells = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + \
-        [os.path.join(kit, "sg13g2_sram", "gds", macro + ".gds") for macro in macros]
+cells = [view("gds", "sg13g2_stdcell.gds", "sg13g2_stdcell")] + \
+        [view("gds", macro + ".gds", "sg13g2_sram") for macro in macros]
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cells:

@@ -10,10 +10,15 @@ set sine_table_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_masters [list $delay_buffer_master $sine_table_master]
 
 # Physical views
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+# The platform's, which sign-off reads too, and the kit's where the platform has none
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 foreach master $macro_masters {
-    lappend cell_lefs $kit/sg13g2_sram/lef/$master.lef
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    lappend cell_lefs $lef
 }
 
 # Timing views by corner
