@@ -7,6 +7,9 @@ load_stage 2_floorplan
 global_placement -density $place_density -skip_io
 source flow/lib/scan_stitch.tcl
 
+# A buffer at every port, so that the chip's wire meets one known cell
+buffer_ports
+
 # Timing-driven placement of the stitched netlist
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -skip_initial_place

@@ -19,7 +19,7 @@ if {$antenna_nets > 0} {
 
 # Repairs on extracted wires. Hold into the SRAMs' address and data pins is what extraction
 # shows short of the estimate.
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -hold_margin 0.03
+repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} -hold_margin 0.03
 
 # Fill without decap, which breaks Metal1 spacing beside some cells
 filler_placement $fill_cells
