@@ -176,6 +176,7 @@ module penola_dsc_tb;
   bit [6:0] vhist = '0;
   longint  beat_time [$];
   int      nb_acc = 0;
+  int      stop_after_beat = -1;
   bit      inject_after_rst = 1'b0;
 
   // Slots
@@ -335,6 +336,8 @@ module penola_dsc_tb;
   int      steps_forced = 0;
   int      band_cases = 0;
   longint  need_max = 0;
+  longint  need_above = 64'sd1000000;
+  longint  need_below = -64'sd1000000;
   longint  b2b_sum = 0;
   int      b2b_cnt = 0;
   int      races_seen = 0;
@@ -615,10 +618,13 @@ module penola_dsc_tb;
           items[0] = mk_item(k, d_prev[n], 1'b0, 1'b1, r.m);
           add_alt(n, items, 1, r, d_prev[n], 1'b1, sat);
         end
-        if (need > HISTORY_LIMIT + HISTORY_BAND)
+        if (need > HISTORY_LIMIT + HISTORY_BAND) begin
           defers_forced = defers_forced + 1;
-        else if (need < HISTORY_LIMIT - HISTORY_BAND)
+          if (need < need_above) need_above = need;
+        end else if (need < HISTORY_LIMIT - HISTORY_BAND) begin
           steps_forced = steps_forced + 1;
+          if (need > need_below) need_below = need;
+        end
         else
           band_cases = band_cases + 1;
       end
@@ -1166,6 +1172,8 @@ module penola_dsc_tb;
       if (valid_mode == 2 && (rnd_drive() % 12) == 0)
         v = 1'b0;
     end
+    if (stop_after_beat >= 0 && nb_acc > stop_after_beat)
+      v = 1'b0;
     if (vhist == 7'h7F)
       v = 1'b0;
     vhist = {vhist[5:0], v};
@@ -2036,6 +2044,8 @@ module penola_dsc_tb;
              frames_checked, replays_checked, rotated_checked, steps_taken, steps_deferred);
     $display("summary: history need up to %0d, %0d steps inside the tolerance band, %0d APB transfers (longest %0d pclk)",
              need_max, band_cases, apb_count, ap_len_max);
+    if (defers_forced > 0 || steps_forced > 0)
+      $display("summary: nearest history need taken below the band %0d, deferred above it %0d", need_below, need_above);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -2126,7 +2136,37 @@ module penola_dsc_tb;
       rd_check(16'h000C);
     end
     wait_all_past(last_switch + 20);
+
+    // an input pause empties a slot just before the frame that takes an unaligned step
+    j = (nb_acc >> 8) + 1;
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 13.6 + 0.01 * n, 0.0);
+    wait_input_frame(j);
+    epoch_request(0, 0);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 45.3 + 2.0 * n, 0.0);
+    wait_input_frame(j + 24);
+    epoch_request(0, 0);
+    while (nb_acc < 256 * (last_switch - 1) + 128)
+      @(posedge clk);
+    valid_mode = 0;
+    wait_clk(420);
+    valid_mode = 1;
+    wait_all_past(last_switch + 4);
+
+    // input stops right after the last sample of a frame at delay 13
+    j = (nb_acc >> 8) + 1;
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 13.0, 0.0);
+    wait_input_frame(j + 24);
+    epoch_request(0, 0);
+    stop_after_beat = 256 * (last_switch + 6) + 249;
+    wait_clk(6000);
+    for (int n = 0; n < lanes_n; n++)
+      require(fs_n[n] > 0 && fs_k[n][(fs_n[n] - 1) & 3] == last_switch + 6,
+              $sformatf("lane %0d sends the frame that ends at the last beat", n));
     drain();
+    stop_after_beat = -1;
     quiet_check();
     require(steps_taken >= 4 * LANES, "a step per epoch on every lane");
   endtask
@@ -2352,7 +2392,7 @@ module penola_dsc_tb;
     // crossings of an integer 1, 3, 8 and 13 frames before the second epoch's switch index
     gap = '{1, 3, 8, 13, 1, 3, 0, 0};
     x = '{2.0, 2.0, 2.0, 2.0, 100.0, 100.0, 0.0, 0.0};
-    load = '{500.995, 500.995, 500.995, 500.995, 99.995, 99.995, 0.0, 0.0};
+    load = '{512.0, 512.0, 512.0, 512.0, 99.995, 99.995, 0.0, 0.0};
     span = 20;
     r = 0.01;
     for (int n = 0; n < 6; n++) begin
@@ -2366,7 +2406,7 @@ module penola_dsc_tb;
     wait_input_frame(j0);
     epoch_request(0, 0);
     for (int n = 0; n < 6; n++)
-      set_lane(n, load[n], r);
+      set_lane(n, load[n], n < 4 ? 0.0 : r);
     set_lane(6, 40.5, 0.0);
     wait_input_frame(j0 + span);
     epoch_request(0, 0);
@@ -2456,10 +2496,14 @@ module penola_dsc_tb;
       set_lane(n, 22.6 + 3.0 * n, -0.02);
     epoch_request(0, 0);
     wait_clk(2500);
-    for (int i = 0; i < 8; i++)
-      wr32(lane_addr(0, O_TABLE + 12'(4 * i)), rnd_test());
     len = ap_len_max;
     lenc = ap_len_clk_max;
+    for (int i = 0; i < 8; i++)
+      wr32(lane_addr(0, O_TABLE + 12'(4 * i)), rnd_test());
+    for (int i = 16; i <= 16 + len + 1; i++)
+      wr32(lane_addr(0, O_TABLE + 12'(4 * i)), rnd_test());
+    for (int i = 64; i <= 64 + lenc + 1; i++)
+      wr32(lane_addr(0, O_TABLE + 12'(4 * i)), rnd_test());
 
     // presetn in each pclk cycle of a table write
     for (int off = 0; off <= len + 1; off++) begin
