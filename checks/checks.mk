@@ -22,7 +22,7 @@ define layout_check
 	grep -v '^\[INFO' $(CHECK_BUILD)/$(3).log; exit $$status
 endef
 
-.PHONY: checks check-floorplan check-utilization check-scan-shift check-xprop check-negative
+.PHONY: checks check-floorplan check-utilization check-scan-shift check-xprop check-negative flow-gate
 checks: check-floorplan check-utilization check-scan-shift check-xprop
 
 # BEFORE_STITCHING=1 lets a stage ahead of scan stitching pass without chains.
@@ -64,6 +64,7 @@ FLOORPLAN_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/fl
 UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utilization.tcl
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
+GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
 
 check-negative:
 	$(call expect,floorplan_good,PASS,FLOORPLAN PASS,$(call FLOORPLAN_RUN,floorplan_good.def))
@@ -84,3 +85,11 @@ check-negative:
 	$(call expect,scan_sram_enabled,FAIL,A_MEN of lane[0].u_lane.u_sine_table.u_macro is 1,$(call SCAN_RUN,scan_sram_enabled.v))
 	$(call expect,xprop_good,PASS,XPROP PASS,$(call XPROP_RUN,xprop_good.v))
 	$(call expect,xprop_unreset,FAIL,frame_replay = x,$(call XPROP_RUN,xprop_unreset.v))
+	$(call expect,gate_slack,FAIL,FAIL  worst setup slack -0.120 ns,$(call GATE_RUN,gate_bad,/dev/null))
+	$(call expect,gate_markers,FAIL,FAIL  router markers after detailed routing: 1,$(call GATE_RUN,gate_bad,/dev/null))
+	$(call expect,gate_supply,FAIL,FAIL  supply VDD is not in one piece,$(call GATE_RUN,gate_good,/dev/null))
+	$(call expect,gate_listed,FAIL,OPEN  worst setup slack -0.120 ns (listed in signoff/pending as flow_setup_slack),$(call GATE_RUN,gate_bad,$(CASES)/gate_pending))
+
+# Landing gate on the flow's last stage
+flow-gate:
+	$(call layout_check,checks/flow_gate.tcl,-def $(FLOW_BUILD)/6_final.def -design $(DESIGN) -reports $(FLOW_BUILD)/reports,flow_gate)
