@@ -341,6 +341,7 @@ module penola_dsc_tb;
   longint  b2b_sum = 0;
   int      b2b_cnt = 0;
   int      races_seen = 0;
+  int      quad_count [LANES][4];
   int      apb_count = 0;
 
   // ---------------------------------------------------------------
@@ -1038,6 +1039,7 @@ module penola_dsc_tb;
 
   task automatic spectrum_beat(int n, longint t, bit first, bit rep, bit [31:0] data);
     int e, en, c;
+    bit [31:0] quadrant;
     if (first) begin
       if (sp_active[n])
         iv_end(n, t);
@@ -1082,6 +1084,8 @@ module penola_dsc_tb;
       ex_sid[n][e] = sp_sid[n];
       if (sp_mask[n][sp_sid[n]][1]) begin
         ex_rot[n][e] = rotate(n, data, sp_slope[n], c);
+        quadrant = 32'(longint'(c) * longint'(sp_slope[n]));
+        quad_count[n][quadrant[31:30]] = quad_count[n][quadrant[31:30]] + 1;
         if (!tbl_known[n][0])
           fail($sformatf("lane %0d: bench enabled rotation with an unknown table", n));
       end else begin
@@ -2044,6 +2048,10 @@ module penola_dsc_tb;
              frames_checked, replays_checked, rotated_checked, steps_taken, steps_deferred);
     $display("summary: history need up to %0d, %0d steps inside the tolerance band, %0d APB transfers (longest %0d pclk)",
              need_max, band_cases, apb_count, ap_len_max);
+    for (int n = 0; n < lanes_n; n++)
+      if (quad_count[n][0] + quad_count[n][1] + quad_count[n][2] + quad_count[n][3] > 0)
+        $display("summary: lane %0d rotated channels by quadrant %0d %0d %0d %0d", n,
+                 quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
     if (defers_forced > 0 || steps_forced > 0)
       $display("summary: nearest history need taken below the band %0d, deferred above it %0d", need_below, need_above);
     if (errors == 0) begin
@@ -2254,7 +2262,7 @@ module penola_dsc_tb;
     bit [31:0] r;
     int w, ok;
     bring_up();
-    valid_mode = 1;
+    valid_mode = 2;
     for (int n = 0; n < lanes_n; n++)
       set_lane(n, 60.3 + 7.7 * n, (n % 2) ? 0.013 : -0.011);
     epoch_request(0, 0);
@@ -2376,45 +2384,57 @@ module penola_dsc_tb;
   // Steps shortly after other steps, the second one large; deferred frames keep their whole residual
   task automatic test_deferral();
     int  j0, span;
-    real r, m0;
+    real m0;
     int  gap [LANES];
     real x [LANES];
+    real r [LANES];
     real load [LANES];
     bring_up();
     valid_mode = 1;
-    load_table(0, 1'b0);
-    load_table(4, 1'b0);
-    load_table(6, 1'b0);
-    set_rotation(0, 1'b1);
-    set_rotation(4, 1'b1);
-    set_rotation(6, 1'b1);
-
-    // crossings of an integer 1, 3, 8 and 13 frames before the second epoch's switch index
-    gap = '{1, 3, 8, 13, 1, 3, 0, 0};
-    x = '{2.0, 2.0, 2.0, 2.0, 100.0, 100.0, 0.0, 0.0};
-    load = '{512.0, 512.0, 512.0, 512.0, 99.995, 99.995, 0.0, 0.0};
-    span = 20;
-    r = 0.01;
-    for (int n = 0; n < 6; n++) begin
-      m0 = x[n] - r * real'(span - gap[n]) + r / 2.0;
-      set_lane(n, m0, r);
+    for (int n = 0; n < lanes_n; n++) begin
+      load_table(n, 1'b0);
+      set_rotation(n, 1'b1);
     end
-    set_lane(6, 10.5, 1.01);
-    set_lane(7, 300.25, 0.0);
-    wait_clk(200);
+
+    // a small step 1, 2, 3, 8 or 13 frames before a large one: up to 512 on lanes 0 to 3, the
+    // 99.995 case on lanes 4 and 5, up on lane 6 and down on lane 7
+    gap = '{1, 3, 8, 13, 1, 3, 1, 2};
+    x = '{2.0, 2.0, 2.0, 2.0, 100.0, 100.0, 2.0, 480.0};
+    r = '{0.01, 0.01, 0.01, 0.01, 0.01, 0.01, 0.01, -0.01};
+    load = '{512.0, 512.0, 512.0, 512.0, 99.995, 99.995, 400.3, 3.25};
+    span = 20;
+    for (int n = 0; n < lanes_n; n++) begin
+      m0 = x[n] - r[n] * real'(span - gap[n]) + r[n] / 2.0;
+      set_lane(n, m0, r[n]);
+    end
     j0 = (nb_acc >> 8) + 1;
     wait_input_frame(j0);
     epoch_request(0, 0);
-    for (int n = 0; n < 6; n++)
-      set_lane(n, load[n], n < 4 ? 0.0 : r);
-    set_lane(6, 40.5, 0.0);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, load[n], (n == 4 || n == 5) ? r[n] : 0.0);
     wait_input_frame(j0 + span);
     epoch_request(0, 0);
     wait_all_past(last_switch + 14);
+
+    // a step at every index, up and then down, so residuals of many samples of either sign come through
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 200.5 + 10.0 * n, 1.01);
+    wait_input_frame(last_switch - 3 + 16);
+    epoch_request(0, 0);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 260.5 + 10.0 * n, -1.01);
+    wait_input_frame(last_switch - 3 + 16);
+    epoch_request(0, 0);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 150.5 + 5.0 * n, 0.0);
+    wait_input_frame(last_switch - 3 + 16);
+    epoch_request(0, 0);
+    wait_all_past(last_switch + 6);
     drain();
     quiet_check();
     require(defers_forced > 0, "a step deferred outside the tolerance band");
-    require(steps_deferred > 0, "a deferred step");
+    for (int n = 0; n < lanes_n; n++)
+      require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
 
     // counters clear on a write, status on a write of ones
     for (int n = 0; n < lanes_n; n++) begin
@@ -2429,7 +2449,7 @@ module penola_dsc_tb;
   task automatic test_rst_mid_traffic();
     bit err;
     bring_up();
-    valid_mode = 1;
+    valid_mode = 2;
     load_table(0, 1'b0);
     load_table(1, 1'b0);
     for (int n = 0; n < lanes_n; n++)
@@ -2557,7 +2577,7 @@ module penola_dsc_tb;
     real d0 [LANES];
     real r0 [LANES];
     bring_up();
-    valid_mode = 1;
+    valid_mode = 2;
     load_table(1, 1'b0);
     load_table(5, 1'b0);
     set_rotation(1, 1'b1);
@@ -2595,7 +2615,7 @@ module penola_dsc_tb;
     int j;
     longint target;
     bring_up();
-    valid_mode = 1;
+    valid_mode = 2;
     for (int n = 0; n < lanes_n; n++)
       wr32(lane_addr(n, O_SHD), 32'h8000_0000);
     epoch_request(0, 0);
@@ -2797,6 +2817,8 @@ module penola_dsc_tb;
       rs_fb[n] = seed_base ^ (64'h4444 + 64'(n) * 64'h10001);
       lane_lat_min[n] = 1000000;
       lane_lat_max[n] = -1;
+      for (int q = 0; q < 4; q++)
+        quad_count[n][q] = 0;
       fbq_head[n] = 0;
       fbq_cnt[n] = 0;
       fb_active[n] = 1'b0;
