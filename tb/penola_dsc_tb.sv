@@ -167,8 +167,6 @@ module penola_dsc_tb;
   longint  rst_rise_p = -64'sd1000000;
   longint  rel_t = 64'sd1000000000;
   int      gen = 0;
-  longint  prst_fall_p = -64'sd1000000;
-  longint  prst_rise_p = -64'sd1000000;
 
   // Sample stream
   int      valid_mode = 0;
@@ -190,7 +188,6 @@ module penola_dsc_tb;
   int      ep_hold = 0;
   bit      ep_prev = 1'b0;
   longint  last_epoch_t = -64'sd1000000;
-  int      epochs_seen = 0;
   int      sw_j = 0;
   bit      sw_seen = 1'b0;
   int      sw_j_prev = 0;
@@ -221,7 +218,6 @@ module penola_dsc_tb;
 
   // Status and counters per lane
   bit [5:0] st_bits [LANES];
-  bit [5:0] st_dc [LANES];
   longint  st_set_t [LANES][6];
   int      defers [LANES];
   int      defers_prev [LANES];
@@ -293,7 +289,6 @@ module penola_dsc_tb;
   longint  lat_in [LANES][16];
   int      lat_head [LANES];
   int      lat_cnt [LANES];
-  int      lat_min = 1000000;
   int      lat_max = -1;
   int      lane_lat_min [LANES];
   int      lane_lat_max [LANES];
@@ -321,7 +316,6 @@ module penola_dsc_tb;
   bit      ap_open = 1'b0;
   bit [15:0] ap_addr = '0;
   bit      ap_wr = 1'b0;
-  longint  ap_ts = 0;
   int      ap_len_max = 0;
   int      ap_len_clk_max = 0;
   int      nb_at_setup = 0;
@@ -467,10 +461,9 @@ module penola_dsc_tb;
   endfunction
 
   // Advances the model to index k, returns saturation events in sat
-  function automatic model_t advance(model_t h, int k, output bit [1:0] sat, output bit dc);
+  function automatic model_t advance(model_t h, int k, output bit [1:0] sat);
     longint sum;
     sat = 2'b00;
-    dc = 1'b0;
     if (h.pend && h.pend_j == k) begin
       if (h.pend_d > DELAY_MAX) begin
         h.m = DELAY_MAX;
@@ -580,7 +573,6 @@ module penola_dsc_tb;
     model_t r;
     int     nh, k, dn;
     bit [1:0] sat;
-    bit     dc;
     longint need;
     item_t  items [4];
     k = next_k[n];
@@ -596,9 +588,7 @@ module penola_dsc_tb;
     end
     n_alt[n] = 0;
     for (int i = 0; i < nh; i++) begin
-      r = advance(h[i], k, sat, dc);
-      if (dc)
-        st_dc[n][1] = 1'b1;
+      r = advance(h[i], k, sat);
       dn = floor_delay(r.m);
       if (dn == d_prev[n]) begin
         items[0] = mk_item(k, dn, k < 3, 1'b1, r.m);
@@ -676,7 +666,6 @@ module penola_dsc_tb;
     lane_lost[n] = 1'b0;
     rot_lost[n] = 1'b0;
     st_bits[n] = '0;
-    st_dc[n] = '0;
     defers[n] = 0;
     defers_prev[n] = 0;
     drops[n] = 0;
@@ -1150,7 +1139,6 @@ module penola_dsc_tb;
           lat = int'(t - lat_in[n][lat_head[n]]);
           lat_head[n] = (lat_head[n] + 1) & 15;
           lat_cnt[n] = lat_cnt[n] - 1;
-          if (lat < lat_min) lat_min = lat;
           if (lat > lat_max) lat_max = lat;
           if (lat < lane_lat_min[n]) lane_lat_min[n] = lat;
           if (lat > lane_lat_max[n]) lane_lat_max[n] = lat;
@@ -1203,7 +1191,6 @@ module penola_dsc_tb;
     sw_seen = 1'b1;
     last_switch = j;
     last_epoch_t = t;
-    epochs_seen = epochs_seen + 1;
     note($sformatf("epoch: input frame %0d arriving, switch index %0d", nb_acc >> 8, j));
   endtask
 
@@ -1424,7 +1411,6 @@ module penola_dsc_tb;
     ap_open = 1'b1;
     ap_addr = addr;
     ap_wr = wr;
-    ap_ts = ts;
     nb_at_setup = nb_acc;
     @(negedge pclk);
     k = 1;
@@ -1575,7 +1561,7 @@ module penola_dsc_tb;
     return kind == K_CONTROL || kind == K_SHD || kind == K_SHR || kind == K_TABLE;
   endfunction
 
-  // Value a read may return: exact in v, or a set of candidates
+  // Whether a read value agrees with the model, allowing for what may change during the transfer
   function automatic bit read_ok(int kind, int n, int w, bit [31:0] d, longint ts, longint te, output string exp);
     bit [31:0] v;
     int lo, hi, idx;
@@ -1643,8 +1629,6 @@ module penola_dsc_tb;
         if (d[31:6] != 0)
           return 1'b0;
         for (int b = 0; b < 6; b++) begin
-          if (st_dc[n][b])
-            continue;
           if (st_bits[n][b] && st_set_t[n][b] < ts - 300 && !d[b])
             return 1'b0;
           if (!st_bits[n][b] && d[b] && !(b <= 2 && rst_rise_t < ts && quiet_pending(n)))
@@ -1703,12 +1687,11 @@ module penola_dsc_tb;
   function automatic bit quiet_pending(int n);
     model_t r;
     bit [1:0] sat;
-    bit dc;
     if (n_alt[n] > 1)
       return 1'b1;
     if (dec_due[n])
       return 1'b1;
-    r = advance(mdl[n], next_k[n], sat, dc);
+    r = advance(mdl[n], next_k[n], sat);
     return sat != 0 || floor_delay(r.m) != d_prev[n];
   endfunction
 
@@ -1858,10 +1841,8 @@ module penola_dsc_tb;
       end
       K_STATUS: begin
         for (int b = 0; b < 6; b++)
-          if (v[b]) begin
+          if (v[b])
             st_bits[n][b] = 1'b0;
-            st_dc[n][b] = 1'b0;
-          end
       end
       K_DEFER: begin
         defers[n] = 0;
@@ -1963,7 +1944,6 @@ module penola_dsc_tb;
         repeat (PRST_CYCLES) @(posedge pclk);
         #(pclk_ns / 4.0);
         presetn = 1'b1;
-        prst_rise_p = pcyc;
       end
       begin
         @(posedge clk);
@@ -1991,11 +1971,9 @@ module penola_dsc_tb;
     @(posedge pclk);
     #(pclk_ns / 4.0);
     presetn = 1'b0;
-    prst_fall_p = pcyc;
     repeat (len) @(posedge pclk);
     #(pclk_ns / 4.0);
     presetn = 1'b1;
-    prst_rise_p = pcyc;
   endtask
 
   // Stops the samples and waits until frames and spectra have drained
@@ -2179,7 +2157,7 @@ module penola_dsc_tb;
     require(steps_taken >= 4 * LANES, "a step per epoch on every lane");
   endtask
 
-  // Epoch strobe at slot cycle c, with an optional shadow write that meets it
+  // Epoch strobe at slot cycle c
   task automatic epoch_at_slot(int c);
     epoch_request(1, c);
     rd_check(16'h000C);
