@@ -1,4 +1,4 @@
-# Testbench: make bench (Verilator, every run) and make bench-poppy (the four-state simulator)
+# Testbench: make bench (Verilator, every run) and make bench-4state (the four-state simulator)
 
 BENCH_DIR := build/bench
 BENCH_TOP := penola_dsc_tb
@@ -21,9 +21,9 @@ BENCH_MODELS := \
 BENCH_RTL := $(shell cat rtl/files.f 2>/dev/null)
 BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 VERILATOR ?= verilator
-POPPY_SIM ?= poppy sim
+BENCH_SIM = env SIM_TOOL=$(SIM_TOOL) tools/sim_bench.sh
 
-.PHONY: bench bench-poppy bench-build
+.PHONY: bench bench-4state bench-build
 
 bench-build: $(BENCH_BIN)
 
@@ -52,12 +52,11 @@ bench: $(BENCH_BIN)
 	exit $$fail
 
 # The same runs in four states, each from a random start of the design's registers
-bench-poppy:
-	@mkdir -p $(BENCH_DIR)/poppy
+bench-4state:
+	@mkdir -p $(BENCH_DIR)/four_state
 	@fail=0; for t in $(BENCH_TESTS); do \
-		log=$(BENCH_DIR)/poppy/$$t.log; \
-		$(POPPY_SIM) -DFUNCTIONAL -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) --top $(BENCH_TOP) \
-			--seed $(BENCH_SEED) --two-state=random:$(BENCH_SEED) --two-state-module penola_dsc \
+		log=$(BENCH_DIR)/four_state/$$t.log; \
+		$(BENCH_SIM) $(BENCH_TOP) penola_dsc $(BENCH_SEED) -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) -- \
 			+test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 			echo "$$t pass"; \
