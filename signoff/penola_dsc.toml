@@ -34,3 +34,10 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through a two-stage reset synchronizer of their own clock"
+
+# Scan ports carry no data in functional mode. They keep a budget, so their paths stay timed there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
