@@ -73,10 +73,10 @@ set upper_row_y [snap [expr {$core_top - $macro_halo - $buffer_height}] $row_hei
 set upper_row_y [expr {$upper_row_y + $buffer_height > $core_top - $macro_halo ? $upper_row_y - $row_height : $upper_row_y}]
 set lower_row_y [snap [expr {$upper_row_y - $delay_buffer_channel - $buffer_height}] $row_height]
 dict for {lane inst} $delay_buffers {
-    set x [expr {$core_left + ($lane + 0.5) * $column - $buffer_width / 2}]
+    set x [snap [expr {$core_left + ($lane + 0.5) * $column - $buffer_width / 2}] $site_width]
     set x [expr {max($core_left, min($x, $core_right - $buffer_width))}]
     set y [expr {$lane % 2 == 0 ? $upper_row_y : $lower_row_y}]
-    place_lane_macro $inst [snap $x $site_width] $y R0
+    place_lane_macro $inst $x $y R0
 }
 
 # Sine tables: one row at the south edge, one centred in each column, mirrored so that their
@@ -210,3 +210,27 @@ if {[llength $missed]} {
     error "ports without a place: [lrange $missed 0 20]"
 }
 puts "Floorplan: [llength $placed_pins] pins placed"
+
+# Core reset synchronizer
+# Its release reaches every register of the strip in one cycle. From the middle of the SRAM-free
+# band no register is more than half the strip away, where the west end left 5.4 mm of wire and
+# reset recovery to the east lanes short at placement.
+set reset_x [snap [expr {($core_left + $core_right) / 2}] $site_width]
+set reset_row_y [expr {$core_bottom + [snap [expr {($band_bottom + $band_top) / 2 - $core_bottom}] $row_height]}]
+set reset_cells 0
+foreach inst [$block getInsts] {
+    if {![string match {clk_reset.*} [$inst getName]]} continue
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == [dbu $reset_row_y]} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation [dbu $reset_x] [dbu $reset_row_y]
+    $inst setPlacementStatus FIRM
+    set reset_x [expr {$reset_x + [micron [[$inst getMaster] getWidth]]}]
+    incr reset_cells
+}
+if {$reset_cells == 0} {
+    error "no core reset synchronizer (clk_reset.*) to place"
+}
+puts [format "Floorplan: %d core reset synchronizer cells at x %.1f, y %.1f um" $reset_cells $reset_x $reset_row_y]
