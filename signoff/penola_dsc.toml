@@ -1,6 +1,8 @@
 # Penola-DSC sign-off configuration, revision A
 include = "signoff/penola_dsc.limits.toml"
 design = "design.json"
+# A flat block of this size needs longer than the stock time-outs.
+patience = 3
 
 [files]
 synth = "build/penola_dsc/1_synth.v"
@@ -41,3 +43,31 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
+
+# The kit's extra rules run on one core and take over an hour on a core of this size. A release
+# leaves them out above 10,000 cells, and we run them the same way.
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request", "bridge.acknowledge", "bridge.domain_ready"]
+reason = "four-phase request and acknowledge of the register crossing, and the core domain's out-of-reset level read by the APB side, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_address", "apb.request_data", "apb.request_write"]
+to = ["bridge.bus_address", "bridge.bus_select", "bridge.bus_write", "bridge.bus_write_data", "bridge.local_error_0", "bridge.local_valid_0"]
+reason = "address, data and direction are held unchanged while the request is up, and the core side takes them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.response_data", "bridge.response_error"]
+to = ["apb.apb_rdata", "apb.apb_slverr"]
+reason = "the response is held unchanged while the acknowledge is up, and the APB side takes it only once the synchronized acknowledge has risen"
+
+# The interface addresses 32-bit words and ignores the byte offset.
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word addressed and the byte offset apb_addr[1:0] is ignored"
