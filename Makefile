@@ -31,7 +31,7 @@ signoff-early: place
 
 # Landing check: sources, the flow at full size through detailed routing, and the own checks
 .PHONY: ci
-ci: model-test signoff-function gds flow-gate signoff-early check-floorplan check-negative check-scan-shift check-xprop
+ci: model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop
 
 # Whole sign-off of the routed design, then the own checks that it does not make
 .PHONY: signoff
