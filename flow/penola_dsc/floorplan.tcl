@@ -1,10 +1,11 @@
 # Penola-DSC floorplan: a strip of lane columns, delay buffers north, sine tables south
 
 # Outline
-# Fixed at RTL freeze from the measured final area, and kept by revision B. The core is
-# 11,230 sites of 0.48 um by 317 rows of 3.78 um, 5,390.4 x 1,198.3 um.
-set core_sites 11230
-set core_rows 317
+# Fixed at RTL freeze from the measured final area, and kept by revision B. The routed
+# revision A holds 2.047 mm2 of cells and 1.597 mm2 of SRAM, so 60% asks for 6.07 mm2 of core
+# at 4.5 to 1. The core is 10,904 sites of 0.48 um by 308 rows of 3.78 um, 5,233.9 x 1,164.2 um.
+set core_sites 10904
+set core_rows 308
 set core_space {11.34 11.34 10.08 10.08}
 initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space $core_space
 
