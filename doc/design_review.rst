@@ -71,13 +71,15 @@ states. Bench runs are named by their ``+test=`` argument.
        and 68 to 70% with revision B once the tree, hold cells and repair are
        added.
      - serious
-     - The core is sized on 1.2 times the synthesized area, 5,390 x 1,198 um,
-       and utilization is measured on the final routed database.
+     - The first core is sized on 1.2 times the synthesized area, 5,390 x
+       1,198 um, utilization is measured on the final routed database, and
+       the outline is fixed at RTL freeze from that measure (5,233.9 x
+       1,164.2 um, 59.9%).
      - utilization script on the first routed run of each revision
    * - DR-8
      - Centred on their columns, the delay buffers of the first and last lanes
-       stick out past the west and east core edges (by 55 um with 673.75 um
-       columns).
+       stick out past the west and east core edges (by 65 um with the frozen
+       654.2 um columns).
      - serious
      - The first and last lanes' macros are pulled in to the core edges.
      - placed-floorplan check, sign-off checks

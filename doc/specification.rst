@@ -197,6 +197,10 @@ replays go first, then the next normal frame if all its samples have arrived
 at least 8 cycles before the slot starts, otherwise nothing. A frame is never
 sent before all its samples have been received, even though the reader could
 stay ahead of the writer. We need that rule for the epoch (see `Epoch`_).
+The cycle-level rules that the scheduler and the read pipeline follow, and
+what their Murphi models check, are in *Frame scheduler and read pipeline*.
+In the RTL a frame is committed at cycle 224 of the slot before it, when its
+last sample's beat was sampled at least 35 cycles before the slot starts.
 
 During the slot of frame ``k-1`` the scheduler gets ``M(k)`` from the delay
 model and, at cycle 64, decides whether frame ``k`` continues at the old
@@ -409,40 +413,46 @@ The outline is derived from the area. Synthesis gives about 1.9 mm2 of
 cells, and the clock tree, hold cells and timing repair add 15 to 20% at this
 size on IHP, about 2.28 mm2 in all. With 1.60 mm2 of SRAM and 60%
 utilization the core needs (1.60 + 2.28) / 0.6 = 6.46 mm2, which at 4.5 to 1
-is 5,390 x 1,198 um. Utilization counts standard cells without fill and decap,
-plus macros, on the final routed database. Revision A then lands between 58.6
-and 60.0%, and revision B's 8% more logic between 61.3 and 62.9%, inside its
-limit of 65%. The outline is fixed at RTL freeze from the measured area.
+is 5,390 x 1,198 um. That was the first core. Utilization counts standard
+cells without fill and decap, plus macros, on the final routed database.
 
-Each lane gets a column of 5,390 / 8 = 673.75 um, lane 0 at the west end. A
-512x64 macro is 110.7 um wider than a column, so the delay buffers go into
+The outline was fixed at RTL freeze from the measured area. The first routed
+run in the first core held 2.047 mm2 of cells and 1.597 mm2 of SRAM, which is
+56.5%, because repair added less than planned. At 60% the same content asks
+for 3.644 / 0.6 = 6.07 mm2, so the core is now 10,904 sites of 0.48 um by 308
+rows of 3.78 um, 5,233.9 x 1,164.2 um (4.50 to 1), and the routed revision A
+in it measures 59.9%. Revision B's 8% more logic (about 0.16 mm2) would land
+near 62.6%, inside its limit of 65%.
+
+Each lane gets a column of 5,233.9 / 8 = 654.2 um, lane 0 at the west end. A
+512x64 macro is 130.2 um wider than a column, so the delay buffers go into
 two staggered rows near the north edge, even lanes in the upper row and odd
 lanes in the lower one. Each macro is centred on its column, except that
-lanes 0 and 7 would stick out of the core by 55 um and are pulled in to the
+lanes 0 and 7 would stick out of the core by 65 um and are pulled in to the
 core edges. The x positions before snapping to the placement grid are:
 
 ====  =====  ========  ===================
 Lane  Row    x0 (um)   x1 (um)
 ====  =====  ========  ===================
 0     upper  0         784.5 (pulled in)
-1     lower  618.4     1,402.9
-2     upper  1,292.1   2,076.6
-3     lower  1,965.9   2,750.4
-4     upper  2,639.6   3,424.1
-5     lower  3,313.4   4,097.9
-6     upper  3,987.1   4,771.6
-7     lower  4,605.5   5,390.0 (pulled in)
+1     lower  589.1     1,373.6
+2     upper  1,243.4   2,027.8
+3     lower  1,897.6   2,682.1
+4     upper  2,551.8   3,336.3
+5     lower  3,206.1   3,990.6
+6     upper  3,860.3   4,644.8
+7     lower  4,449.4   5,233.9 (pulled in)
 ====  =====  ========  ===================
 
-Neighbouring macros of the two rows overlap by 110.7 um at every inner column
-boundary and by 166.1 um next to the pulled-in ends. None is rotated, so that
+Neighbouring macros of the two rows overlap by 130.2 um at every inner column
+boundary and by 195.4 um next to the pulled-in ends. None is rotated, so that
 the Metal5 straps cross their vertical Metal4 supply pins, and all face their
 Metal2 pins south. The lower row faces its lane's logic directly. The upper
 row faces the channel between the rows, which is at least 60 um high, because
 up to a third of an upper macro's pins lie over a lower macro and must jog
-sideways to reach the logic. With a 20 um margin at the north edge the upper
-row spans about y = 986.7 to 1,178.0 um and the lower row y = 735.3 to
-926.7 um.
+sideways to reach the logic. In the frozen outline the upper row spans
+y = 971.5 to 1,162.8 um and the lower row y = 714.4 to 905.8 um (die
+coordinates), which leaves a channel of 65.7 um.
 
 Every lane's 17 sample wires meet one macro on their way to the packer. An
 even lane's column is wholly covered by its upper-row macro, and an odd lane's
@@ -451,10 +461,14 @@ cross that macro on TopMetal1, which the macros leave free. The path is about
 0.5 mm, well inside the 4.46 ns that the input budget leaves.
 
 The sine tables form one row near the south edge, one in each column, mirrored
-so that their pins face north toward the rotator, at about y = 20 to 138.8 um.
-That leaves 257 um of every column beside its table for the south port
+so that their pins face north toward the rotator, at y = 26.5 to 145.2 um.
+That leaves 237.6 um of every column beside its table for the south port
 registers. Between the sine-table row and the lower macro row a band free of
-SRAMs, about 600 um high, runs the whole length of the strip. It carries the eastbound rotated spectra (up to 7 x
+SRAMs, 545 um high (y = 157.2 to 702.4 um), runs the whole length of the strip.
+The core reset synchronizer is placed in the middle of that band, so its
+release reaches no register more than half the strip away. At the west end
+it left 5.4 mm of wire, and reset recovery to the east lanes missed by
+0.41 ns at placement. It carries the eastbound rotated spectra (up to 7 x
 34 = 238 wires at the last column boundary), the register bus and the frame
 timer's broadcast on Metal1 to Metal4, so no long net crosses an SRAM. The APB
 slave, the bridge, the frame timer and the ``epoch`` register sit at the west
@@ -523,7 +537,7 @@ The internal paths we expect to bind have these plans:
      - Single cycle, 7.8125 - 0.25 - 5.44 = 2.1 ns for wire and setup, with
        no logic in between.
    * - Lane 0's rotated spectrum to the east edge
-     - From stage 5 at x = 337 um to the transport register at 5,390 um,
+     - From stage 5 at x = 327 um to the transport register at 5,234 um,
        about 5.1 mm in one cycle. Repeated, it takes about 2.5 ns of the
        7.56 ns.
    * - Read-pointer update at a frame boundary
