@@ -8,6 +8,7 @@ all: gds
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 -include tools/equiv.mk
 
