@@ -34,8 +34,18 @@ signoff-early: place
 .PHONY: ci
 ci: model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop
 
+# Feed points of the drop analysis follow the routed grid: the committed list must match it
+.PHONY: power-sources
+power-sources: gds
+	$(PYTHON) signoff/power_sources.py $(FLOW_BUILD)/6_final.def | diff -q - signoff/penola_dsc.power.toml \
+		|| { echo "signoff/penola_dsc.power.toml is stale: regenerate it with signoff/power_sources.py"; exit 1; }
+
 # Whole sign-off of the routed design, then the own checks that it does not make
 .PHONY: signoff
-signoff: gds
+signoff: gds power-sources
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
 	$(MAKE) flow-gate check-floorplan check-utilization check-scan-shift check-xprop
+
+# Small layout picture for the README, from the flow's picture of the routed design
+doc/layout.png: $(FLOW_BUILD)/layout.png
+	convert $< -resize 1200x -colors 64 $@

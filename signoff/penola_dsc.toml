@@ -1,5 +1,5 @@
 # Penola-DSC sign-off configuration, revision A
-include = "signoff/penola_dsc.limits.toml"
+include = ["signoff/penola_dsc.limits.toml", "signoff/penola_dsc.power.toml"]
 design = "design.json"
 # A flat block of this size needs longer than the stock time-outs.
 patience = 3

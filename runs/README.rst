@@ -1,0 +1,113 @@
+Runs
+====
+
+Every run of the flow at full size (8 lanes, about 104,000 synthesized cells,
+16 SRAMs) that decided something. Slack is at the slow corner for setup and
+the fast corner for hold, from the flow's own reports, except where the
+sign-off command is named. Area is standard cells without fill, decap and tap.
+Utilization adds the macros and divides by the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Core (um)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Utilization
+   * - r01 placement
+     - 1d07886
+     - 5,390.4 x 1,198.3
+     - placement
+     - -0.411
+     - -4.127
+     - -0.229 (before repair)
+     -
+     -
+     - 1.961
+     - 55.1%
+   * - r01 final
+     - 1d07886
+     - 5,390.4 x 1,198.3
+     - GDS
+     - +0.704
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2.056
+     - 56.5%
+   * - s01 sign-off of r01
+     - 1d07886
+     - 5,390.4 x 1,198.3
+     - full sign-off
+     - +0.769
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2.056
+     - 56.5%
+   * - r02 placement
+     - 040fce9
+     - 5,390.4 x 1,198.3
+     - placement
+     - +0.273
+     - 0
+     - -0.225 (before repair)
+     -
+     -
+     - 1.961
+     - 55.1%
+   * - r02 final
+     - 040fce9
+     - 5,390.4 x 1,198.3
+     - GDS
+     - +0.380
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 2.047
+     - 56.4%
+   * - r03 placement
+     - b1bbdc3
+     - 5,233.9 x 1,164.2
+     - placement
+     - +0.364
+     - 0
+     - -0.231 (before repair)
+     -
+     -
+     - 1.962
+     - 58.4%
+   * - r03 final
+     - b1bbdc3
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.437
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.054
+     - 59.9%
+
+Overflow is the global router's count of gcell edges short of tracks. The
+router's log also reports 2 to 8 edges over the adjusted capacity on every
+run, each with free tracks left.
+
+Records:
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_first_full_flow
+   r02_reset_synchronizer
+   r03_frozen_outline
