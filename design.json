@@ -68,7 +68,8 @@
       "+test=resets_together",
       "+test=saturation",
       "+test=late_epoch",
-      "+test=registers"
+      "+test=registers",
+      "+test=long_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_TOP := penola_dsc_tb
 BENCH_SRC := tb/penola_dsc_tb.sv
 BENCH_TESTS := workload unaligned_step one_lane_step table_access presetn_transfer deferral \
-               rst_mid_traffic resets_together saturation late_epoch registers
+               rst_mid_traffic resets_together saturation late_epoch registers long_count
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 7.8125
 BENCH_RAND_RESET ?= 0

@@ -2741,6 +2741,28 @@ module penola_dsc_tb;
     rd_check(lane_addr(7, O_STATUS));
   endtask
 
+  // An epoch after 4,094 input frames, so the switch index and the frame indices need bit 12
+  task automatic test_long_count();
+    bring_up();
+    valid_mode = 1;
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 33.5 + 17.0 * n, 0.0);
+    epoch_request(0, 0);
+    wait_input_frame(4090);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane(n, 58.25 + 17.0 * n, 0.0);
+    wait_input_frame(4094);
+    epoch_request(0, 0);
+    require(last_switch >= 4096, "switch index above 4,095");
+    rd_check(16'h000C);
+    rd_check(16'h0008);
+    wait_all_past(last_switch + 4);
+    rd_check(16'h000C);
+    drain();
+    quiet_check();
+    require(steps_taken >= LANES, "a step on every lane at the late switch index");
+  endtask
+
 
   // ---------------------------------------------------------------
   // Start
@@ -2834,6 +2856,7 @@ module penola_dsc_tb;
       "saturation": test_saturation();
       "late_epoch": test_late_epoch();
       "registers": test_registers();
+      "long_count": test_long_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2843,7 +2866,7 @@ module penola_dsc_tb;
   initial begin : watchdog
     longint limit_ns;
     if (!$value$plusargs("limit_us=%d", limit_ns))
-      limit_ns = 2500;
+      limit_ns = $test$plusargs("test=long_count") ? 11000 : 2500;
     limit_ns = limit_ns * 1000;
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: test still running after %0d ns", limit_ns));
