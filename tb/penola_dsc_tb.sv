@@ -252,6 +252,7 @@ module penola_dsc_tb;
   // Filterbank model
   longint  fbq_end [LANES][64];
   bit      fbq_rep [LANES][64];
+  int      fbq_index [LANES][64];
   int      fbq_head [LANES];
   int      fbq_cnt [LANES];
   bit      fb_active [LANES];
@@ -261,6 +262,7 @@ module penola_dsc_tb;
   longint  fb_start [LANES];
   bit      fb_start_set [LANES];
   bit      fb_rep [LANES];
+  int      fb_index [LANES];
   int      fb_inject [LANES];
   bit      fb_hold [LANES];
   int      fb_pvalid = 90;
@@ -275,6 +277,7 @@ module penola_dsc_tb;
   bit      sp_rep [LANES];
   bit [31:0] sp_slope [LANES];
   int      sp_sid [LANES];
+  int      sp_index [LANES];
   bit [1:0] sp_mask [LANES][4];
   bit [31:0] sq_val [LANES][16];
   int      sq_head [LANES];
@@ -286,12 +289,21 @@ module penola_dsc_tb;
   bit [31:0] ex_rot [LANES][16];
   bit [31:0] ex_pass [LANES][16];
   int      ex_sid [LANES][16];
+  int      ex_index [LANES][16];
   longint  lat_in [LANES][16];
   int      lat_head [LANES];
   int      lat_cnt [LANES];
   int      lat_max = -1;
   int      lane_lat_min [LANES];
   int      lane_lat_max [LANES];
+
+  // Rotated spectra since rst_n, for the frame order and the skew between lanes
+  localparam int SKEW_LIMIT = 8;
+  bit      order_check = 1'b1;
+  bit      skew_check = 1'b1;
+  int      rot_count [LANES];
+  int      skew_max = 0;
+  int      order_checked = 0;
 
   // Rotation activity, for table access responses
   longint  iv_s [LANES][2];
@@ -680,6 +692,7 @@ module penola_dsc_tb;
     sq_head[n] = 0;
     lat_cnt[n] = 0;
     lat_head[n] = 0;
+    rot_count[n] = 0;
     for (int e = 0; e < 16; e++)
       ex_v[n][e] = 1'b0;
     for (int i = 0; i < 2; i++)
@@ -695,7 +708,7 @@ module penola_dsc_tb;
     rst_fall_t = t;
     for (int n = 0; n < lanes_n; n++) begin
       if (fr_active[n])
-        fb_push(n, t, fr_rep[n]);
+        fb_push(n, t, fr_rep[n], -1);
       for (int i = 0; i < 2; i++)
         if (iv_open[n][i]) begin
           iv_open[n][i] = 1'b0;
@@ -741,13 +754,14 @@ module penola_dsc_tb;
   // ---------------------------------------------------------------
   // Filterbank queue
 
-  task automatic fb_push(int n, longint t, bit rep);
+  task automatic fb_push(int n, longint t, bit rep, int index);
     if (fbq_cnt[n] >= 64) begin
       fail($sformatf("lane %0d: bench filterbank queue overflow", n));
       return;
     end
     fbq_end[n][(fbq_head[n] + fbq_cnt[n]) & 63] = t;
     fbq_rep[n][(fbq_head[n] + fbq_cnt[n]) & 63] = rep;
+    fbq_index[n][(fbq_head[n] + fbq_cnt[n]) & 63] = index;
     fbq_cnt[n] = fbq_cnt[n] + 1;
   endtask
 
@@ -934,7 +948,7 @@ module penola_dsc_tb;
 
   task automatic frame_end(int n, longint t);
     fr_active[n] = 1'b0;
-    fb_push(n, t, fr_rep[n]);
+    fb_push(n, t, fr_rep[n], fr_resolved[n] ? fr_item[n].index : -1);
     if (fr_resolved[n]) begin
       frames_checked = frames_checked + 1;
       if (fr_item[n].replay)
@@ -1036,6 +1050,7 @@ module penola_dsc_tb;
       sp_active[n] = 1'b1;
       sp_ch[n] = 0;
       sp_rep[n] = rep;
+      sp_index[n] = fb_index[n];
       if (sq_cnt[n] == 0) begin
         sp_drop[n] = 1'b1;
         drops_prev[n] = drops[n];
@@ -1071,6 +1086,7 @@ module penola_dsc_tb;
       ex_first[n][e] = (c == 0);
       ex_pass[n][e] = data;
       ex_sid[n][e] = sp_sid[n];
+      ex_index[n][e] = sp_index[n];
       if (sp_mask[n][sp_sid[n]][1]) begin
         ex_rot[n][e] = rotate(n, data, sp_slope[n], c);
         quadrant = 32'(longint'(c) * longint'(sp_slope[n]));
@@ -1086,6 +1102,29 @@ module penola_dsc_tb;
       sp_active[n] = 1'b0;
       iv_end(n, t);
     end
+  endtask
+
+  // The m-th rotated spectrum since rst_n must come from frame m + 2, because frames 0 to 2 are replays
+  task automatic check_order(int n, int index);
+    order_checked = order_checked + 1;
+    if (index != rot_count[n] + 2)
+      fail($sformatf("lane %0d: rotated spectrum %0d belongs to frame %0d, expected frame %0d", n,
+                     rot_count[n], index, rot_count[n] + 2));
+  endtask
+
+  task automatic check_skew();
+    int lo, hi;
+    lo = rot_count[0];
+    hi = rot_count[0];
+    for (int n = 1; n < lanes_n; n++) begin
+      if (rot_count[n] < lo) lo = rot_count[n];
+      if (rot_count[n] > hi) hi = rot_count[n];
+    end
+    if (hi - lo <= skew_max)
+      return;
+    skew_max = hi - lo;
+    if (order_check && skew_check && skew_max > SKEW_LIMIT)
+      fail($sformatf("lanes are %0d rotated spectra apart, more than %0d", skew_max, SKEW_LIMIT));
   endtask
 
   task automatic monitor_rotated(longint t);
@@ -1108,6 +1147,11 @@ module penola_dsc_tb;
       end
       if (rotated_first[n] !== 1'b0 && rotated_valid[n] !== 1'b1)
         fail($sformatf("lane %0d: rotated_first %b without rotated_valid", n, rotated_first[n]));
+      if (rotated_valid[n] === 1'b1 && rotated_first[n] === 1'b1) begin
+        rot_count[n] = rot_count[n] + 1;
+        if (order_check && !rot_lost[n] && ex_v[n][e] && ex_first[n][e])
+          check_order(n, ex_index[n][e]);
+      end
       if (rot_lost[n]) begin
         ex_v[n][e] = 1'b0;
         continue;
@@ -1146,6 +1190,8 @@ module penola_dsc_tb;
       end
       ex_v[n][e] = 1'b0;
     end
+    if (!in_rst)
+      check_skew();
   endtask
 
   // ---------------------------------------------------------------
@@ -1277,6 +1323,7 @@ module penola_dsc_tb;
         fb_active[n] = 1'b1;
         fb_ch[n] = 0;
         fb_rep[n] = 1'b0;
+        fb_index[n] = -1;
         fb_deadline[n] = t + 600;
       end else if (fbq_cnt[n] > 0) begin
         if (!fb_start_set[n]) begin
@@ -1287,6 +1334,7 @@ module penola_dsc_tb;
           fb_active[n] = 1'b1;
           fb_ch[n] = 0;
           fb_rep[n] = fbq_rep[n][fbq_head[n]];
+          fb_index[n] = fbq_index[n][fbq_head[n]];
           // a frame cut short by rst_n ends less than a frame after the one before it
           fb_deadline[n] = fbq_end[n][fbq_head[n]] + SPECTRUM_WINDOW;
           if (fb_deadline[n] < fb_last_deadline[n] + 256)
@@ -2030,6 +2078,8 @@ module penola_dsc_tb;
       if (quad_count[n][0] + quad_count[n][1] + quad_count[n][2] + quad_count[n][3] > 0)
         $display("summary: lane %0d rotated channels by quadrant %0d %0d %0d %0d", n,
                  quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
+    if (order_check)
+      $display("summary: %0d rotated spectra in frame order, lanes up to %0d spectra apart", order_checked, skew_max);
     if (defers_forced > 0 || steps_forced > 0)
       $display("summary: nearest history need taken below the band %0d, deferred above it %0d", need_below, need_above);
     if (errors == 0) begin
@@ -2232,6 +2282,7 @@ module penola_dsc_tb;
       rd_check(lane_addr(n, O_SHD));
       rd_check(lane_addr(n, O_SHR));
     end
+    $display("FIGURE lane_spectrum_skew %0d", skew_max);
   endtask
 
   // Sine table access with rotation enabled and disabled, during traffic
@@ -2554,6 +2605,9 @@ module penola_dsc_tb;
   task automatic test_saturation();
     real d0 [LANES];
     real r0 [LANES];
+    // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
+    // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
+    skew_check = 1'b0;
     bring_up();
     valid_mode = 2;
     load_table(1, 1'b0);
@@ -2617,6 +2671,8 @@ module penola_dsc_tb;
     bit [31:0] r;
     bit err;
     bit [15:0] bad [$];
+    // injected spectra are dropped and lane 7's filterbank stops, so frame order and skew do not hold here
+    order_check = 1'b0;
     fork
       bring_up();
       begin
@@ -2859,6 +2915,8 @@ module penola_dsc_tb;
       "long_count": test_long_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (order_check)
+      require(order_checked > 0, "rotated spectra checked for frame order");
     finish_run();
   end
 
