@@ -214,7 +214,9 @@ same on every lane.
 The ``m``-th rotated spectrum of every lane after ``rst_n`` belongs to the
 same frame index (``m + 2``, counting from 1), as long as no spectrum is
 dropped for want of a slope. Lanes can be up to 8 spectra apart after a step, and the beamformer
-must buffer that skew.
+must buffer that skew. The bound counts the skew of the frames sent, with the
+same filterbank latency on every lane. Any difference in the filterbank's
+latency between lanes adds to it.
 
 Registers
 ---------
