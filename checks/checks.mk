@@ -64,7 +64,7 @@ FLOORPLAN_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/fl
 UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utilization.tcl
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
-GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
+GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -spef $(CASES)/$(1)/missing.spef -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
 
 check-negative:
 	$(call expect,floorplan_good,PASS,FLOORPLAN PASS,$(call FLOORPLAN_RUN,floorplan_good.def))
@@ -88,8 +88,9 @@ check-negative:
 	$(call expect,gate_slack,FAIL,FAIL  worst setup slack -0.120 ns,$(call GATE_RUN,gate_bad,/dev/null))
 	$(call expect,gate_markers,FAIL,FAIL  router markers after detailed routing: 1,$(call GATE_RUN,gate_bad,/dev/null))
 	$(call expect,gate_supply,FAIL,FAIL  supply VDD is not in one piece,$(call GATE_RUN,gate_good,/dev/null))
+	$(call expect,gate_parasitics,FAIL,FAIL  cannot read the parasitics,$(call GATE_RUN,gate_good,/dev/null))
 	$(call expect,gate_listed,FAIL,OPEN  worst setup slack -0.120 ns (listed in signoff/pending as flow_setup_slack),$(call GATE_RUN,gate_bad,$(CASES)/gate_pending))
 
 # Landing gate on the flow's last stage
 flow-gate:
-	$(call layout_check,checks/flow_gate.tcl,-def $(FLOW_BUILD)/6_final.def -design $(DESIGN) -reports $(FLOW_BUILD)/reports,flow_gate)
+	$(call layout_check,checks/flow_gate.tcl,-def $(FLOW_BUILD)/6_final.def -spef $(FLOW_BUILD)/6_final.spef -design $(DESIGN) -reports $(FLOW_BUILD)/reports,flow_gate)

@@ -1,7 +1,7 @@
 # Landing gate on the flow's last stage: legal placement, connected supplies, slack and router markers
 source [file join [file dirname [info script]] common.tcl]
 
-set options [check_options {def "" design penola_dsc reports "" pending signoff/pending}]
+set options [check_options {def "" spef "" design penola_dsc reports "" pending signoff/pending}]
 set failures 0
 
 proc report_line {status text} {
@@ -33,10 +33,33 @@ proc judge {key ok text} {
     }
 }
 
-# Placement and supplies
+# Views
+# Liberty goes in ahead of the DEF, so that the timer links every cell.
 read_settings [dict get $options design]
+foreach lib [dict get $corner_libs slow] {
+    read_liberty $lib
+}
 set block [read_views [dict get $options def]]
 
+# Slew, capacitance and fanout on extracted wires at the slow corner
+# The test ports' case analysis is lifted, because sign-off judges the nets behind them too.
+set spef [dict get $options spef]
+if {![file readable $spef]} {
+    report_line FAIL "cannot read the parasitics $spef"
+} else {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    read_spef $spef
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    judge flow_electrical [expr {$slew + $capacitance + $fanout == 0}] \
+        "pins over a limit at the slow corner: slew $slew, capacitance $capacitance, fanout $fanout"
+}
+
+# Placement and supplies
 set unplaced 0
 foreach instance [$block getInsts] {
     if {![$instance isPlaced]} { incr unplaced }

@@ -63,3 +63,14 @@ proc micron {value} {
 proc dbu {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Electrical repair of every net, test nets included
+# The functional constraints hold scan_en and test_mode constant, and the timer then gives the
+# nets behind them no slew, so repair_design leaves their buffer trees as they are. Sign-off
+# judges slew on them all the same, so we lift the case analysis for the repair.
+proc repair_design_all_nets {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design
+    set_case_analysis 0 $test_ports
+}

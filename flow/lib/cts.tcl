@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_nets
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -15,9 +15,8 @@ estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -skip_initial_place
 
 # Electrical repair
-# scan_en is under case analysis in the flow's mode, so its buffer tree needs -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 

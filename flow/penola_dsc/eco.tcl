@@ -1,7 +1,7 @@
 # Penola-DSC repairs on the global route
 
-# Timing on routed wire estimates. scan_en is under case analysis, so its tree needs -case_ports.
-repair_design -case_ports
+# Timing on routed wire estimates
+repair_design_all_nets
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
