@@ -20,10 +20,10 @@ PYTHON ?= python3
 model-test:
 	$(PYTHON) model/test_penola_model.py
 
-# Sign-off groups that need only the sources
+# Sign-off checks that need only the sources (coverage since RTL freeze)
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Constraints and port budgets on the placed design
 .PHONY: signoff-early
