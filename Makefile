@@ -43,8 +43,10 @@ power-sources: gds
 # Whole sign-off of the routed design, then the own checks that it does not make
 .PHONY: signoff
 signoff: gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
-	$(MAKE) flow-gate check-floorplan check-utilization check-scan-shift check-xprop
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
+	exit $$status
 
 # Small layout picture for the README, from the flow's picture of the routed design
 doc/layout.png: $(FLOW_BUILD)/layout.png
