@@ -99,15 +99,48 @@ Utilization adds the macros and divides by the core.
      - 2.054
      - 59.9%
 
+   * - s02 sign-off of r03
+     - dac03fb
+     - 5,233.9 x 1,164.2
+     - full sign-off
+     - +0.700
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 2.054
+     - 59.9%
+   * - r04 final
+     - 7538ef2
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.567
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 2.054
+     - 59.9%
+   * - s03 sign-off of r04
+     - 7538ef2
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.753
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 2.054
+     - 59.9%
+
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 8 edges over the adjusted capacity on every
 run, each with free tracks left.
 
 Records:
 
-.. toctree::
-   :maxdepth: 1
-
-   r01_first_full_flow
-   r02_reset_synchronizer
-   r03_frozen_outline
+- ``r01_first_full_flow.rst``: first full flow and sign-off s01
+- ``r02_reset_synchronizer.rst``: core reset synchronizer in the middle of the strip
+- ``r03_frozen_outline.rst``: outline fixed at RTL freeze
+- ``s02_test_net_slew.rst``: slew on a scan-enable net, and r04
+- ``s03_signoff_pass.rst``: whole sign-off of revision A
