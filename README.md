@@ -10,37 +10,40 @@ a 4.5:1 strip.
 
 ![Routed revision A](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from the routed run r03: delay buffers in two staggered rows at the north edge, sine tables along the south edge, and the SRAM-free band between them.
+The picture is made by `make doc/layout.png` from the routed run r04: delay buffers in two staggered rows at the north edge, sine tables along the south edge, and the SRAM-free band between them.
 
 ## Status
 
-Revision A is routed to GDS in the outline fixed at RTL freeze. It is **not
-signed off**: the last whole sign-off run (s01 in `runs/`, on the first core)
-passed 27 checks and failed three, which later commits address, and the run on
-the frozen outline is recorded in `runs/signoff.csv`. Revision B is not started.
-Open items stand in `signoff/pending`.
+Revision A is signed off: the whole sign-off run s03 on the routed database in
+the outline fixed at RTL freeze (commit 7538ef2) ended in `SIGNOFF PASS`, with
+29 checks passed, and the project's own checks pass on the same layout. The
+kit's extra DRC rules and its density rules were not run (a release leaves
+them out above 10,000 cells). Revision B is not started. Nothing stands in the
+pending list.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 Later RTL changes need a reason from a report, a review or a failing test.
+The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
+5,254.1 x 1,186.9 um.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 128 MHz, slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.769 ns | s01 |
-| Hold 50 ps, fast corner | hold slack +0.064 ns | s01 |
-| Port budgets and clock skew at port registers | sdc and clocks pass, port skew 0.092 ns | s01 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0 | bench, s01 |
-| A frame per 256 cycles on each lane | 256 cycles | bench workload, s01 |
-| Maximum transition 1.0 ns | electrical passes | s01 |
-| Static IR drop 3% per rail | 0.11% fed over every pin (s01); feed at the chip's TopMetal2 crossings pending | s01 |
-| Utilization 60% with revision A | 59.9% | r03 |
-| About 106,000 cells | 104,453 synthesized (99,591 logic cells) | r01, s01 |
-| DRC and LVS clean | 0 markers, LVS clean (extra rules not run) | s01 |
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.753 ns (func), +4.164 ns (shift) | s03 |
+| Hold 50 ps, fast corner | hold slack +0.058 ns | s03 |
+| Port budgets, skew at port registers | sdc and clocks pass, port skew 0.155 ns | s03 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0 | bench, s03 |
+| A frame per 256 cycles on each lane | 256 cycles | bench workload, s03 |
+| Maximum transition 1.0 ns | electrical passes | s03 |
+| Static IR drop 3% per rail | 0.128%, fed at the chip's TopMetal2 crossings | s03 |
+| Utilization 60% with revision A | 59.9% | r04, s03 |
+| About 106,000 cells | 104,437 synthesized, 99,591 logic cells | s03 |
+| DRC and LVS clean | 0 markers, LVS clean (extra DRC rules not run) | s03 |
 | Revision B at most 65% in the same outline | not started | |
 
-Figures name their run in `runs/README.rst`. s01 was made on the first core
-(5,390 x 1,198 um) at commit 1d07886. The frozen core is 5,233.9 x 1,164.2 um.
+Figures name their run in `runs/README.rst`, and `runs/signoff.csv` holds the
+figures of s03.
 
 ## Use
 
