@@ -144,3 +144,4 @@ Records:
 - ``r03_frozen_outline.rst``: outline fixed at RTL freeze
 - ``s02_test_net_slew.rst``: slew on a scan-enable net, and r04
 - ``s03_signoff_pass.rst``: whole sign-off of revision A
+- ``cell_counts.rst``: cells by unit at the first synthesis
