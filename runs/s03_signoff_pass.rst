@@ -4,7 +4,10 @@ s03: whole sign-off of revision A
 The whole sign-off of r04 (commit 7538ef2, frozen outline) ended in
 ``SIGNOFF PASS penola_dsc: 29 passed; not applicable: frozen, rebuilt,
 levels, faults, record``, and its figures are recorded in ``runs/signoff.csv``.
-The run took about 20 minutes on this machine. Lines of the report:
+The run took about 20 minutes on this machine. ``make signoff`` from a clean
+checkout of commit 40463a1 rebuilt the same layout and ended in
+``SIGNOFF PASS`` again, with the record check matching all 20 figures, and
+every own check passed after it. Lines of the report:
 
 ::
 

@@ -16,7 +16,10 @@ The picture is made by `make doc/layout.png` from the routed run r04: delay buff
 
 Revision A is signed off: the whole sign-off run s03 on the routed database in
 the outline fixed at RTL freeze (commit 7538ef2) ended in `SIGNOFF PASS`, with
-29 checks passed, and the project's own checks pass on the same layout. The
+29 checks passed, and the project's own checks pass on the same layout.
+`make signoff` from a clean checkout of commit 40463a1 rebuilt the layout
+(identical, the record check matched `runs/signoff.csv`), gave `SIGNOFF PASS`
+again, and ran every own check to a pass. The
 kit's extra DRC rules and its density rules were not run (a release leaves
 them out above 10,000 cells). Revision B is not started. Nothing stands in the
 pending list.
