@@ -101,3 +101,10 @@ max = 8
 [[goal]]
 figure = "bench_max_lane_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 5,254.08 x 1,186.92 um, core 5,233.9 x 1,164.2 um at 60% utilization.
+# Revision B keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 6236000
+max = 6236300
