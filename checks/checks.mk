@@ -12,6 +12,8 @@ export CHECK_SIM
 CHECK_DEF ?= $(FLOW_BUILD)/3_place.def
 CHECK_REVISION ?= A
 UTILIZATION_DEF ?= $(FLOW_BUILD)/6_final.def
+# The specification's ceiling, which revision B must meet
+UTILIZATION_MAX ?= 65.0
 CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
 XPROP_NETLIST ?= $(CHECK_NETLIST)
 
@@ -30,7 +32,7 @@ check-floorplan:
 	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
 
 check-utilization:
-	$(call layout_check,checks/utilization.tcl,-def $(UTILIZATION_DEF) -design $(DESIGN),utilization)
+	$(call layout_check,checks/utilization.tcl,-def $(UTILIZATION_DEF) -design $(DESIGN) -max $(UTILIZATION_MAX),utilization)
 
 check-scan-shift: $(filter $(CHECK_BUILD)/%,$(CHECK_NETLIST))
 	$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --build $(CHECK_BUILD)/scan_shift
@@ -62,6 +64,7 @@ endef
 
 FLOORPLAN_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/floorplan.tcl
 UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utilization.tcl
+SAME_RUN = $(CHECK_PYTHON) checks/same_layout.py --reference $(CASES)/same_layout_reference.def --design $(CASES)/$(1)
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -spef $(CASES)/$(1)/missing.spef -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
@@ -79,6 +82,9 @@ check-negative:
 	$(call expect,floorplan_top_metal2,FAIL,specialnets VDD uses TopMetal2,$(call FLOORPLAN_RUN,floorplan_top_metal2.def))
 	$(call expect,utilization_good,PASS,FIGURE utilization_pct 46.34,$(call UTILIZATION_RUN,floorplan_good.def))
 	$(call expect,utilization_over_ceiling,FAIL,is over the ceiling of 65.0%,$(call UTILIZATION_RUN,floorplan_over_ceiling.def))
+	$(call expect,same_layout_good,PASS,SAME LAYOUT PASS,$(call SAME_RUN,same_layout_good.def))
+	$(call expect,same_layout_macro_moved,FAIL,RM_IHPSG13_1P_256x32_c2_bm_bist FIXED (152160 31000) FS$(comma) reference,$(call SAME_RUN,same_layout_macro_moved.def))
+	$(call expect,same_layout_strap_missing,FAIL,VDD: shape missing: Metal5 2400,$(call SAME_RUN,same_layout_strap_missing.def))
 	$(call expect,scan_good,PASS,SCAN_SHIFT PASS,$(call SCAN_RUN,scan_good.v))
 	$(call expect,scan_broken,FAIL,chain 1 is broken after chain1_a,$(call SCAN_RUN,scan_broken.v))
 	$(call expect,scan_no_enable,FAIL,chain 0: bit,$(call SCAN_RUN,scan_no_enable.v))
