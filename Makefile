@@ -11,6 +11,7 @@ all: gds
 -include flow/handoff.mk
 -include checks/checks.mk
 -include tools/equiv.mk
+-include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/penola_dsc.toml
 PYTHON ?= python3

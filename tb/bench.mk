@@ -18,7 +18,8 @@ BENCH_MODELS := \
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_RTL := $(shell cat rtl/files.f 2>/dev/null)
+BENCH_FILELIST ?= rtl/files.f
+BENCH_RTL := $(shell cat $(BENCH_FILELIST) 2>/dev/null)
 BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 VERILATOR ?= verilator
 BENCH_SIM = env SIM_TOOL=$(SIM_TOOL) tools/sim_bench.sh
@@ -27,11 +28,11 @@ BENCH_SIM = env SIM_TOOL=$(SIM_TOOL) tools/sim_bench.sh
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SRC) $(BENCH_RTL) rtl/files.f tb/bench.mk
+$(BENCH_BIN): $(BENCH_SRC) $(BENCH_RTL) $(BENCH_FILELIST) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 8 \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
-		-f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) > $(BENCH_DIR)/verilator.log 2>&1 \
+		-f $(BENCH_FILELIST) $(BENCH_MODELS) $(BENCH_SRC) > $(BENCH_DIR)/verilator.log 2>&1 \
 		|| { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 
 # Each run passes only if its last line is BENCH PASS
@@ -56,7 +57,7 @@ bench-4state:
 	@mkdir -p $(BENCH_DIR)/four_state
 	@fail=0; for t in $(BENCH_TESTS); do \
 		log=$(BENCH_DIR)/four_state/$$t.log; \
-		$(BENCH_SIM) $(BENCH_TOP) penola_dsc $(BENCH_SEED) -f rtl/files.f $(BENCH_MODELS) $(BENCH_SRC) -- \
+		$(BENCH_SIM) $(BENCH_TOP) penola_dsc $(BENCH_SEED) -f $(BENCH_FILELIST) $(BENCH_MODELS) $(BENCH_SRC) -- \
 			+test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 			echo "$$t pass"; \
