@@ -145,3 +145,60 @@ states. Bench runs are named by their ``+test=`` argument.
      - The crossing's address, data and direction registers have no reset and
        change only after the previous acknowledge has fallen.
      - ``+test=presetn_transfer``
+
+Revision B
+----------
+
+The plan's section on revision B was reviewed the same way before its design
+work, by a reviewer who had no part in it and got the requirements, the plan
+and revision A's specification and interface. Rows RB-1 to RB-3 come from that
+review, and the plan and the section *Penola-DSC specification, Revision B*
+were changed as the fix column states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB-1
+     - B's netlist is read into revision A's database after floorplan and
+       grid. Linking a new netlist deletes the block's instances, nets and
+       pins, which loses the 16 placed macros, every grid shape and the 964
+       placed pins, and the scan swap of A's floorplan stage never runs on B's
+       netlist, so its 16 chains are empty.
+     - serious
+     - B's layout runs revision A's floorplan, grid and stage scripts on B's
+       own netlist. They place macros, pins and straps by name and bus index,
+       and the scan swap runs on B's netlist.
+     - same-layout check of B's routed database against A's (macro names,
+       positions, orientations, every grid shape), the ``[frozen]`` table of
+       B's sign-off configuration (pins, pin order, outline), scan shift
+       simulation of B through all 16 chains
+   * - RB-2
+     - B was put at 62.6% with 0.16 mm2 of added logic, but the added state
+       alone is about 300 scan flops per lane, 0.16 mm2 for eight lanes
+       before any logic. Carrying the phase offset in full through the
+       8-entry slope queue adds 256 flops per lane (0.14 mm2) and leaves
+       0.03 mm2 of the 0.31 mm2 that 65% allows.
+     - serious
+     - The offset travels as a one-bit tag per queue entry that selects one of
+       two held offsets. B is expected near 64%, is synthesized and measured
+       before it is routed, and adds only the logic the function needs.
+     - B's synthesized area in *Cell counts by unit*, utilization script on
+       B's routed database (at most 65%)
+   * - RB-3
+     - With acceleration, a model delay that saturates inside the recursion
+       leaves the polynomial. With ``D = 0.0``, rate -2^-11 and ACCEL 2^-24
+       the recursion sits at 0 from ``n = 1``, turns at ``n = 8,192`` and
+       gives about 2.0 samples at ``n = 16,384``, where the polynomial is still
+       below 0, so the lane stays 2 samples off until the next epoch.
+     - serious
+     - The model delay is unclamped in a wider signed accumulator (SQ12.54),
+       only the value that the delay path reads is clamped, and the closed
+       form holds only while neither accumulator saturates.
+     - ``+test=saturation`` of the patched testbench, the reference model's
+       self-test at these numbers

@@ -7,6 +7,11 @@ registers, in enough detail to verify the block from it. Lane ``n`` uses bits
 ``[16n+15:16n]`` of every 16-bit-per-lane bus, bits ``[32n+31:32n]`` of every
 32-bit-per-lane bus and bit ``n`` of every one-bit-per-lane bus.
 
+Two revisions share these ports. Revision B, the final RTL drop, adds a delay
+acceleration and a phase offset to every lane (see `Second-order model
+(revision B)`_ and `Phase offset (revision B)`_). Everything else is the same
+in both, and the text says where they differ.
+
 Ports
 -----
 
@@ -97,8 +102,8 @@ Delay model
 Each lane computes a delay ``M(k)`` in samples for every frame index. The
 delay is an unsigned fixed-point number with 10 integer and 22 fractional
 bits (UQ10.22, 1.0 is ``0x0040_0000``), the rate a signed one with the same
-scaling (SQ10.22, samples per frame). After ``rst_n`` the active delay and
-rate are 0. For every later index
+scaling (SQ10.22, samples per frame). In revision A, the active delay and
+rate are 0 after ``rst_n``, and for every later index
 
 * ``M(k) = P_delay`` and the active rate becomes ``P_rate`` if ``k`` is the
   switch index of a pending epoch, where ``P`` is that epoch's pending set,
@@ -112,7 +117,129 @@ the same registers.
 
 The integer delay of frame ``k``, written ``D(k)`` or ``D_used(k)``, is normally
 ``floor(M(k))``. When that differs from ``D(k-1)``, the integer delay actually
-used for the previous index, the lane takes a delay step, described next.
+used for the previous index, the lane takes a delay step, described in `Delay
+steps and replay`_.
+
+Second-order model (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the rate changes by an acceleration ``A`` at every frame index,
+and the model keeps 32 more fraction bits and a wider range than the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Quantity
+     - Format
+     - Range
+   * - ``D``, SHADOW_DELAY
+     - UQ10.22, 32 bits
+     - 0.0 to 1,024 - 2^-22 samples
+   * - ``R``, SHADOW_RATE
+     - SQ10.22, 32 bits
+     - -512.0 to 512 - 2^-22 samples per frame
+   * - ``A``, ACCEL
+     - signed 32 bits in units of 2^-54 (SQ-22.54)
+     - -2^-23 to 2^-23 - 2^-54 samples per frame per frame (about 1.19e-7)
+   * - ``P``, PHASE_OFFSET
+     - unsigned 32 bits, UQ0.32 of a turn
+     - 0 to 1 - 2^-32 turn
+   * - rate
+     - SQ10.54, 64 bits
+     - -512.0 to 512 - 2^-54 samples per frame
+   * - ``M``, model delay
+     - SQ12.54, 66 bits
+     - -2,048.0 to 2,048 - 2^-54 samples
+
+After ``rst_n`` the model delay, the rate, ``A`` and ``P`` are 0. At the switch
+index ``k0`` of an epoch the lane loads its pending set:
+
+* ``M(k0) = D``, zero-extended, with the 32 added fraction bits 0,
+* ``rate(k0) = R``, sign-extended, with the 32 added fraction bits 0,
+* ``A`` and ``P`` become active.
+
+At every later index ``k`` both sums are formed from the values of index
+``k-1``:
+
+* ``M(k) = M(k-1) + rate(k-1)``,
+* ``rate(k) = rate(k-1) + A``.
+
+Each sum saturates to its own range and never wraps. A sum that is clamped
+sets STATUS bit 7 (model delay) or bit 6 (rate) at the index where it is
+clamped. While neither saturates,
+
+``M(k0 + n) = D + nR + A n(n-1)/2``.
+
+The model is never clamped at 0.0 or 512.0. The delay path reads ``M(k)``
+clamped to 0.0 to 512.0 and truncated to UQ10.22, and sets STATUS bit 0 when
+``M(k) < 0`` and bit 1 when ``M(k) > 512.0``. Wherever this document uses
+``M(k)`` for the integer delay, the steps, the slope and ACTIVE_DELAY,
+revision B means that clamped value. As in revision A, only normal frame
+indices advance the model.
+
+With ACCEL at 0, revision B gives the delays of revision A with one
+exception. A pending delay above 512.0 is kept in the model, so the read stays
+at 512.0 until ``M(k)`` falls below it. With ``D = 600.0`` and ``R = -1.0``,
+revision A reads 511.0 at ``k0 + 1``, and revision B reads 512.0 up to
+``k0 + 88`` and 511.0 at ``k0 + 89``.
+
+As an example, take ``D = 100.0``, ``R = 2^-10`` (SHADOW_RATE
+``0x0000_1000``) and ACCEL ``0x4000_0000``, which is 2^-24 sample per frame
+per frame. ACCEL adds into the low half of the rate, and the read gains its
+first extra LSB at ``n = 4``, where ``A n(n-1)/2 = 6 x 2^-24`` passes 2^-22.
+
+=======  =========================  ======================  ================
+``n``    rate (SQ10.54)             ``M`` (samples)         ACTIVE_DELAY
+=======  =========================  ======================  ================
+0        ``0x0000_1000_0000_0000``  100.0                   ``0x1900_0000``
+1        ``0x0000_1000_4000_0000``  100.000 976 562 5       ``0x1900_1000``
+2        ``0x0000_1000_8000_0000``  100.001 953 184 6       ``0x1900_2000``
+3        ``0x0000_1000_C000_0000``  100.002 929 866 3       ``0x1900_3000``
+4        ``0x0000_1001_0000_0000``  100.003 906 607 6       ``0x1900_4001``
+4,096    ``0x0000_1400_0000_0000``  104.499 877 929 7       ``0x1A1F_FE00``
+=======  =========================  ======================  ================
+
+At ``n = 4,096`` (about 9.4 ms) the closed form gives ``100 + 4 +
+4,096 x 4,095 x 2^-25 = 104.499 877 929 7``, and the rate has grown by 2^-12.
+
+A model that dips below 0 comes back exactly as the polynomial does. With
+``D = 0.0``, ``R = -2^-11`` (``0xFFFF_F800``) and ACCEL ``0x4000_0000``,
+``M(k0 + n) = n (n - 16,385) x 2^-25``:
+
+=======  ===============  =====================  ===============  ============
+``n``    rate             ``M`` (samples)        read             STATUS set
+=======  ===============  =====================  ===============  ============
+0        -2^-11           0.0                    0.0
+1        -2^-11 + 2^-24   -2^-11                 0.0              bit 0
+8,192    0                -2.000 244             0.0              bit 0
+16,384   2^-11            -2^-11                 0.0              bit 0
+16,385   2^-11 + 2^-24    0.0                    0.0
+16,386   2^-11 + 2^-23    16,386 x 2^-25         ``0x0000_0800``
+=======  ===============  =====================  ===============  ============
+
+The model stays far from -2,048, so bit 7 is never set, and the read is
+above 0 from ``n = 16,386`` on, where the polynomial is.
+
+The accumulators saturate only far outside normal use, since the largest
+ACCEL needs 2^32 frames (about 2.7 hours) to take the rate from 0 to its
+limit. The next example therefore starts at the limits, with ``D = 0.0`` and
+SHADOW_RATE and ACCEL both ``0x7FFF_FFFF``:
+
+=======  =========================  ===========================  ================  ============
+``n``    rate                       ``M``                        ACTIVE_DELAY      STATUS set
+=======  =========================  ===========================  ================  ============
+0        ``0x7FFF_FFFF_0000_0000``  ``0x0_0000_0000_0000_0000``  ``0x0000_0000``
+1        ``0x7FFF_FFFF_7FFF_FFFF``  ``0x0_7FFF_FFFF_0000_0000``  ``0x7FFF_FFFF``
+2        ``0x7FFF_FFFF_FFFF_FFFE``  ``0x0_FFFF_FFFE_7FFF_FFFF``  ``0x8000_0000``    bit 1
+3        ``0x7FFF_FFFF_FFFF_FFFF``  ``0x1_7FFF_FFFE_7FFF_FFFD``  ``0x8000_0000``    bit 6
+4        ``0x7FFF_FFFF_FFFF_FFFF``  ``0x1_FFFF_FFFE_7FFF_FFFC``  ``0x8000_0000``
+5        ``0x7FFF_FFFF_FFFF_FFFF``  ``0x1_FFFF_FFFF_FFFF_FFFF``  ``0x8000_0000``    bit 7
+=======  =========================  ===========================  ================  ============
+
+At the low end, ``D = 512.0`` with SHADOW_RATE ``0x8000_0000`` (-512.0) and
+ACCEL ``0xFFFF_FFFF`` clamps the rate at ``n = 1`` and the model at ``n = 6``,
+since ``M(5) = -2,048.0`` still fits.
 
 Delay steps and replay
 ----------------------
@@ -142,8 +269,9 @@ Epoch
 -----
 
 An epoch event is a cycle in which ``epoch`` is 1 after a cycle in which it
-was 0. At the event every lane copies its shadow delay and shadow rate into
-its pending set, and the frame timer names the switch index, which is the
+was 0. At the event every lane copies its shadow registers into its pending
+set (delay and rate, and in revision B ACCEL and PHASE_OFFSET with them), and
+the frame timer names the switch index, which is the
 input frame index then arriving plus 3. Each lane loads the pending set at
 that index, in whatever slot the index is computed. A later epoch replaces
 a pending set that has not been reached yet. Epochs must be at least 16
@@ -177,10 +305,12 @@ deferral included, so ``r`` can exceed one sample. The slope in units of
 is dropped and the drop counter increments. Channels that arrive before the
 first ``spectrum_first`` after ``rst_n`` are dropped too.
 
-Channel ``c`` of a spectrum gets the phase ``acc(c) = c * slope mod 2^32``
-and the table index ``p = acc[31:22]`` (10 bits, truncated). The sine table
-holds, at word ``i`` (0 to 255), ``C(i)`` in ``[15:0]`` and ``S(i)`` in
-``[31:16]``, unsigned, where 32768 stands for 1.0. The expected contents are
+Channel ``c`` of a spectrum gets the phase ``acc(c) = (P + c * slope) mod
+2^32`` and the table index ``p = acc[31:22]`` (10 bits, truncated). ``P`` is
+the phase offset of the spectrum's frame (see `Phase offset (revision B)`_),
+and it is always 0 in revision A. The sine table holds, at word ``i`` (0 to
+255), ``C(i)`` in ``[15:0]`` and ``S(i)`` in ``[31:16]``, unsigned, where
+32768 stands for 1.0. The expected contents are
 ``C(i) = round(32768 cos(2 pi i / 1024))`` and
 ``S(i) = round(32768 sin(2 pi i / 1024))``, but the block uses whatever is
 written. With ``q = p[9:8]`` and ``i = p[7:0]`` the signed cosine ``c`` and
@@ -218,6 +348,47 @@ must buffer that skew. The bound counts the skew of the frames sent, with the
 same filterbank latency on every lane. Any difference in the filterbank's
 latency between lanes adds to it.
 
+Phase offset (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PHASE_OFFSET is a fraction of a turn in the phase accumulator's own format, so
+its top 10 bits are a table index (``0x4000_0000`` is a quarter turn, index
+256). The offset that applies to a spectrum is the one that was active for its
+frame's index, loaded with the rest of the pending set at the switch index.
+Channel 0 gets the phase ``P`` and channel ``c`` gets ``P + c * slope``. The
+offset is 0 after ``rst_n`` until the first switch. A replay's spectrum leaves
+no output, so its offset is never seen. A deferred frame takes the offset of
+its own index like any other frame, and its slope still includes the whole
+samples that were not stepped.
+
+The lane holds only the active offset and the one before it, and each queued
+slope carries a one-bit tag that selects one of the two when its spectrum
+arrives. With successive switch indices at least 16 apart, every spectrum
+gets the offset of its own frame's index, and 8 apart are enough while the
+slope queue never overflows. With switches closer than that, a spectrum of a
+frame from before the earlier of two switches can be rotated with the newer
+offset. The epoch spacing of 16 frames that `Epoch`_ requires avoids this.
+
+As an example, a lane at delay 100.25 (slope ``0x0020_0000``, half a table
+step per channel) runs with offset ``0x4000_0000``, and an epoch loads
+SHADOW_DELAY 101.25 and PHASE_OFFSET ``0x8000_0000`` at switch index 1,000.
+Frames 996 to 999 have been sent, and their spectra have not yet returned. At
+index 1,000 the lane steps, sends frames 997 to 999 again as replays and then
+frame 1,000. The eight spectra that return are treated as follows:
+
+================  ========  ==============================
+Frames            Spectra   Table index of channel ``c``
+================  ========  ==============================
+996 to 999        normal    ``256 + floor(c/2)``
+997 to 999        replay    no output
+1,000             normal    ``512 + floor(c/2)``
+================  ========  ==============================
+
+A frame deferred at delay 10 with ``M = 12.25`` has ``r = 2.25`` and the slope
+``0x0120_0000`` (4.5/1024 turn per channel). With PHASE_OFFSET
+``0x2000_0000`` for its index, channel 0 gets table index 128 and channel 200
+gets ``(128 + 900) mod 1024 = 4``.
+
 Registers
 ---------
 
@@ -232,7 +403,7 @@ Block registers:
 =======  ============  ======  =====================================================
 Offset   Name          Access  Contents
 =======  ============  ======  =====================================================
-0x000    ID            RO      ``[31:16]`` 0xD5C0, ``[15:8]`` revision (0x0A), ``[7:0]`` LANES
+0x000    ID            RO      ``[31:16]`` 0xD5C0, ``[15:8]`` revision (0x0A in A, 0x0B in B), ``[7:0]`` LANES
 0x004    BLOCK_STATUS  RO      ``[0]`` the ``clk`` domain is out of reset
 0x008    INPUT_FRAME   RO      ``[15:0]`` input frame index now arriving
 0x00C    SWITCH        RO      ``[15:0]`` switch index of the last epoch, ``[16]`` an epoch has been seen
@@ -246,18 +417,23 @@ Offset        Name          Access  Contents
 0x000         CONTROL       RW      ``[0]`` rotate_enable, reset 0
 0x004         SHADOW_DELAY  RW      UQ10.22, reset 0
 0x008         SHADOW_RATE   RW      SQ10.22, reset 0
-0x00C         ACCEL         RW      reserved for revision B, reads 0, writes ignored
-0x010         PHASE_OFFSET  RW      reserved for revision B, reads 0, writes ignored
-0x014         ACTIVE_DELAY  RO      ``M`` of the last frame index computed
+0x00C         ACCEL         RW      B: ``A``, signed, 2^-54 sample per frame per frame, reset 0.
+                                    A: reads 0, writes ignored
+0x010         PHASE_OFFSET  RW      B: ``P``, UQ0.32 of a turn, reset 0. A: reads 0, writes ignored
+0x014         ACTIVE_DELAY  RO      ``M`` of the last frame index computed, as the delay path reads it
 0x018         STATUS        W1C     sticky: ``[0]`` delay saturated at 0, ``[1]`` saturated at 512,
                                     ``[2]`` step deferred, ``[3]`` spectrum dropped, ``[4]`` slope
-                                    queue overflow, ``[5]`` buffer overflow
+                                    queue overflow, ``[5]`` buffer overflow, and in B only ``[6]``
+                                    rate saturated, ``[7]`` model delay saturated
 0x01C         DEFER_COUNT   WC      ``[15:0]`` deferred steps, saturating, a write clears it
 0x020         DROP_COUNT    WC      ``[15:0]`` dropped spectra, saturating, a write clears it
 0x024         FRAME_INDEX   RO      ``[15:0]`` index of the last normal frame sent
 0x028         USED_DELAY    RO      ``[9:0]`` integer delay of the last frame sent
 0x400-0x7FC   SINE_TABLE    RW      word ``i`` at ``0x400 + 4i``, ``S(i)`` in ``[31:16]``, ``C(i)`` in ``[15:0]``
 ============  ============  ======  ============================================================
+
+In revision B, ACCEL and PHASE_OFFSET read back the shadow value written, like
+SHADOW_DELAY and SHADOW_RATE. The active values cannot be read.
 
 WC registers are read-only counters that any write clears. A status event
 and a write-one-to-clear in the same cycle leave the bit set.

@@ -31,7 +31,9 @@ Everything that can be seen at the ports and registers is defined in
 *Penola-DSC interface*, which is the contract for the RTL and the testbench.
 This document explains how the block meets it. The block is one flat level,
 ``penola_dsc``, of about 106,000 cells and 16 SRAMs in IHP SG13G2, with a core
-clock ``clk`` of 128 MHz and an APB clock ``pclk`` of 50 MHz.
+clock ``clk`` of 128 MHz and an APB clock ``pclk`` of 50 MHz. Revision B, the
+final RTL drop, adds a delay acceleration and a phase offset, and the last
+section, `Revision B`_, describes what it changes.
 
 Rates and sizes
 ---------------
@@ -256,9 +258,9 @@ Each lane keeps three sets of delay and rate: the shadow set that APB writes,
 the pending set copied at an epoch, and the active set. The model computes
 ``M(k)`` once per frame index, during the slot of frame ``k-1`` and in time
 for the decision at cycle 64. Replays and empty slots never move it, so every
-lane holds the same delay for the same index. The sum ``M(k-1) + rate`` is
-formed on 33 bits and saturated to 0.0 and 512.0, which sets a status bit.
-The rules are those of *Penola-DSC interface, Delay model*.
+lane holds the same delay for the same index. In revision A the sum
+``M(k-1) + rate`` is formed on 33 bits and saturated to 0.0 and 512.0, which
+sets a status bit. The rules are those of *Penola-DSC interface, Delay model*.
 
 Epoch
 ~~~~~
@@ -421,8 +423,9 @@ run in the first core held 2.047 mm2 of cells and 1.597 mm2 of SRAM, which is
 56.5%, because repair added less than planned. At 60% the same content asks
 for 3.644 / 0.6 = 6.07 mm2, so the core is now 10,904 sites of 0.48 um by 308
 rows of 3.78 um, 5,233.9 x 1,164.2 um (4.50 to 1), and the routed revision A
-in it measures 59.9%. Revision B's 8% more logic (about 0.16 mm2) would land
-near 62.6%, inside its limit of 65%.
+in it measures 59.9%. Revision B's added state alone takes about 0.16 mm2,
+and B is expected near 64% against its limit of 65% (see `Area of revision
+B`_).
 
 Each lane gets a column of 5,233.9 / 8 = 654.2 um, lane 0 at the west end. A
 512x64 macro is 130.2 um wider than a column, so the delay buffers go into
@@ -567,11 +570,121 @@ over APB. ``python3 model/test_penola_model.py`` checks the model on
 hand-worked cases. The frame scheduler's replay rules and its read-pointer
 pipeline are also checked in Murphi (``model/murphi/``).
 
+Revision B's model is a patch to ``model/`` in ``eco/revision_b/``, applied
+with the RTL and testbench patches to a copy (``make model-test-b`` runs its
+self-test). It adds the wide model with its saturation, the tag and the two
+offset holders, and the offset at channel 0. Its self-test keeps every case of
+revision A with ACCEL and PHASE_OFFSET at 0 and adds the examples of
+*Penola-DSC interface, Second-order model (revision B)* and *Phase offset
+(revision B)*, among them the model that dips below 0 and returns over 16,386
+indices.
+
 Revision B
 ----------
 
-Revision B adds a delay acceleration, summed into the rate every frame, and a
-phase offset at the start of the slope, in the two registers that revision A
-reserves. It has about 8% more logic in the delay-model and phase regions. It
-is built from a patch to a copy of the RTL and placed and routed again in
-revision A's outline, with the same pins, macro placement and power grid.
+Revision B is the final RTL drop. It adds two terms to every lane: a delay
+acceleration, summed into the rate once per frame index, and a phase offset,
+added at channel 0 of every spectrum. They use the two lane registers that
+revision A reserves, and the ID register reports revision 0x0B. The rules,
+formats and examples are in *Penola-DSC interface, Second-order model
+(revision B)* and *Phase offset (revision B)*. Ports, pins, resets, the
+throughput of a frame per 256 cycles, the spectrum latency of 7 cycles and the
+table access rules are those of revision A.
+
+Second-order model
+~~~~~~~~~~~~~~~~~~
+
+A useful acceleration is far below the rate's LSB of 2^-22 sample per frame.
+An ACCEL of 2^-24 would be lost in every step of a 32-bit rate, so the rate
+gets 32 more fraction bits (SQ10.54) and ACCEL adds into its low half. The
+model delay carries the same 54 fraction bits, and the delay path still reads
+22 of them.
+
+We keep the model delay unclamped in a signed accumulator with 12 integer bits
+(SQ12.54) and clamp only the value that the delay path reads. A clamp inside
+the recursion breaks the polynomial whenever the model dips below 0 while the
+acceleration turns the rate. With ``D = 0.0``, rate -2^-11 and ACCEL 2^-24, a
+clamped recursion sits at 0.0 from ``n = 1``, starts to rise when the rate
+turns positive at ``n = 8,192``, and reads about 2.0 samples at ``n =
+16,384``, where the polynomial is still below 0. The lane would then stay 2
+samples off the commanded model until the next epoch. Unclamped, the model
+dips to -2.0002 and is back at 0.0 at ``n = 16,385``, as the polynomial is.
+The 12 integer bits hold any loaded delay (below 1,024) with about 1,000
+samples of room beyond the read range in either direction. Both accumulators
+saturate at their own limits with a status bit of their own, and the clamp
+of the read sets bits 0 and 1 as in revision A.
+
+Both sums take the values of the previous index, so they are independent. They
+are 64 and 66 bits wide but are formed only once per frame index, so they may
+take several cycles. The model steps after the commit of a normal frame at
+cycle 224 and must be ready for the decision at cycle 64 of the next slot,
+which leaves about 95 cycles. The boundary cycle still holds only the select
+between the two precomputed read pointers.
+
+Phase offset
+~~~~~~~~~~~~
+
+Each lane holds two offsets at the phase accumulator and a current tag bit.
+At a switch the new offset is written into the holder that the tag does not
+select, and the tag flips. The tag is part of the model's state for each
+index, like ``M(k)``, and every push into the slope queue stores it beside
+the slope. A replay pushes the state of the frame that follows it, as it
+does for the slope. At ``spectrum_first`` the popped tag selects a holder,
+and stage 0 gives channel 0 the phase ``P`` and starts the accumulator from
+``P + slope``. The select joins stage 0, so the latency stays 7 cycles on
+every lane. Holders and tag are cleared by ``rst_n``.
+
+A holder is written again two switches after it was written. When switch
+``k0`` writes it, the only frames that use it are those before the previous
+switch ``k1``. The queue holds at most 8 slopes, all of frames from ``k0 - 8``
+on, because replays repeat only the three indices before a step. So with
+``k0 - k1`` at least 8 no waiting spectrum uses that holder. The interface's
+epoch spacing of 16 frames keeps twice that distance. As an example, take
+switches at 100 and 200 with the queue full when index 200 is computed. The
+queue then holds frames 192 to 199, all with the tag of switch 100, while
+switch 200 writes the holder of the frames before 100.
+
+Carrying the offset in full through the 8-entry queue would take 256 more
+flops per lane, which does not fit (see `Area of revision B`_).
+
+Area of revision B
+~~~~~~~~~~~~~~~~~~
+
+The added state is about 300 scan flops per lane:
+
+==================================================================  ========
+State                                                               Flops
+==================================================================  ========
+ACCEL, shadow, pending and active                                   96
+PHASE_OFFSET, shadow and pending                                    64
+two offset holders                                                  64
+rate, 32 more fraction bits                                         32
+model delay, 32 more fraction bits and 2 more integer bits          34
+eight queue tags and the current tag                                9
+total                                                               299
+==================================================================  ========
+
+At 68.9 um2 for an ``sg13g2_sdfrbp_1`` that is 0.165 mm2 for eight lanes
+before any logic. The frozen core of 6.093 mm2 holds 3.961 mm2 at 65%, which
+is 0.31 mm2 more than revision A's 3.650 mm2 at 59.9% (run s03). The adders,
+the saturation and the offset select share the remaining 0.15 mm2, and B is
+expected near 64%. These figures are estimates until B is synthesized. With
+about one point of margin, B is synthesized and its area recorded by unit in
+*Cell counts by unit* before it is routed, and its utilization is measured on
+its routed database against the specification's 65%.
+
+Build
+~~~~~
+
+Revision A's RTL, testbench, model and scripts stay as they are, so ``make``
+still builds A. Revision B is three patches in ``eco/revision_b/`` (RTL,
+testbench and model) that make applies to a copy. B's layout runs revision
+A's stage scripts and settings on B's own netlist in a build folder of its
+own. The floorplan and grid scripts place macros, pins and straps by name and
+bus index, so they land where revision A has them, and the scan swap runs on
+B's netlist. B's sign-off configuration includes the same limits and holds
+B's ports, pins, pin order and outline to revision A's routed database. The
+project's own checks hold macro names, positions and orientations and every
+grid shape identical to revision A's, and B's utilization at or below 65%.
+B's cases go into the existing runs of the patched testbench, which keeps its
+limit of twelve runs.
