@@ -128,6 +128,12 @@ module penola_dsc_tb;
   } item_t;
 
   typedef struct packed {
+    bit [15:0] addr;
+    bit        wr;
+    bit [31:0] data;
+  } xfer_t;
+
+  typedef struct packed {
     longint m;
     longint rate;
     bit     pend;
@@ -328,9 +334,26 @@ module penola_dsc_tb;
   bit      ap_open = 1'b0;
   bit [15:0] ap_addr = '0;
   bit      ap_wr = 1'b0;
+  bit      ap_enable_bit = 1'b0;
   int      ap_len_max = 0;
   int      ap_len_clk_max = 0;
   int      nb_at_setup = 0;
+
+  // Back-to-back transfers
+  int      b2b_percent = 50;
+  bit      b2b_force = 1'b0;
+  bit      prev_err = 1'b0;
+  bit      prev_wr = 1'b0;
+  int      prev_kind = K_INVALID;
+  int      prev_key = -1;
+  int      b2b_count = 0;
+  int      b2b_after_err = 0;
+  int      b2b_table_after_reg = 0;
+  int      b2b_read_after_write = 0;
+  int      ap_started = 0;
+  int      b2b_port = 0;
+  bit      port_ended = 1'b0;
+  xfer_t   chain_q [$];
 
   // Statistics
   int      frames_checked = 0;
@@ -1016,7 +1039,8 @@ module penola_dsc_tb;
   // Spectrum side
 
   function automatic int ctrl_state(int n, longint t);
-    if (ap_open && ap_wr && ap_addr[15:12] == 4'(n + 1) && ap_addr[11:2] == 10'(O_CONTROL >> 2))
+    if (ap_open && ap_wr && ap_addr[15:12] == 4'(n + 1) && ap_addr[11:2] == 10'(O_CONTROL >> 2) &&
+        ap_enable_bit != ctrl[n])
       return 2;
     if (t <= ctrl_te[n] + 2 && ctrl[n] != ctrl_prev[n])
       return 2;
@@ -1429,6 +1453,13 @@ module penola_dsc_tb;
     if (running && !finished)
       tick();
 
+  // Setup phases seen at the ports right after an access phase that ended
+  always @(posedge pclk) begin
+    if (port_ended && apb_sel === 1'b1 && apb_enable === 1'b0)
+      b2b_port = b2b_port + 1;
+    port_ended = presetn === 1'b1 && apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1;
+  end
+
   // APB outputs during presetn
   always @(negedge pclk)
     if (running && !finished && cyc >= check_from && presetn !== 1'b1)
@@ -1438,14 +1469,16 @@ module penola_dsc_tb;
   // ---------------------------------------------------------------
   // APB master
 
-  task automatic apb_xfer(input bit [15:0] addr, input bit wr, input bit [31:0] wdata,
+  // A chained transfer starts its setup phase in the cycle right after the previous access phase
+  task automatic apb_xfer(input bit [15:0] addr, input bit wr, input bit [31:0] wdata, input bit chained,
                           output bit [31:0] rdata, output bit err, output bit done,
                           output longint ts, output longint te, output longint ps);
     int k;
     done = 1'b0;
     err = 1'b0;
     rdata = '0;
-    @(negedge pclk);
+    if (!chained)
+      @(negedge pclk);
     ts = cyc;
     ps = pcyc;
     te = cyc;
@@ -1459,6 +1492,8 @@ module penola_dsc_tb;
     ap_open = 1'b1;
     ap_addr = addr;
     ap_wr = wr;
+    ap_enable_bit = wdata[0];
+    ap_started = ap_started + 1;
     nb_at_setup = nb_acc;
     @(negedge pclk);
     k = 1;
@@ -1490,16 +1525,6 @@ module penola_dsc_tb;
       if (k > ap_len_max) ap_len_max = k;
       if (int'(te - ts) > ap_len_clk_max) ap_len_clk_max = int'(te - ts);
     end
-  endtask
-
-  // The bus goes idle after the cycle in which the transfer ends
-  task automatic apb_idle();
-    if (presetn === 1'b1)
-      @(negedge pclk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_addr = 16'(rnd_apb());
-    apb_write = rnd_apb() & 1;
   endtask
 
   // Address decode
@@ -1590,10 +1615,13 @@ module penola_dsc_tb;
   task automatic model_set(int kind, int n, int w, bit [31:0] v, longint ts, longint te);
     case (kind)
       K_CONTROL: begin
-        ctrl_prev[n] = ctrl[n];
-        ctrl[n] = v[0];
-        ctrl_ts[n] = ts;
-        ctrl_te[n] = te;
+        // a write of the same enable changes nothing and opens no window
+        if (v[0] != ctrl[n]) begin
+          ctrl_prev[n] = ctrl[n];
+          ctrl[n] = v[0];
+          ctrl_ts[n] = ts;
+          ctrl_te[n] = te;
+        end
       end
       K_SHD: sh_delay[n] = v;
       K_SHR: sh_rate[n] = v;
@@ -1614,6 +1642,8 @@ module penola_dsc_tb;
     bit [31:0] v;
     int lo, hi, idx;
     bit any;
+    model_t ahead;
+    bit [1:0] sat;
     exp = "";
     case (kind)
       K_ID: begin
@@ -1670,6 +1700,11 @@ module penola_dsc_tb;
         for (int i = 0; i < 4 && i < m_hist_n[n]; i++)
           if (longint'(d) == m_hist[n][(m_hist_n[n] - 1 - i) & 3])
             return 1'b1;
+        // The design may compute the next index as soon as it commits the frame before it, which can be
+        // in the slot before the one whose cycle 64 the bench takes as the decision.
+        ahead = advance(mdl[n], next_k[n], sat);
+        if (longint'(d) == ahead.m && ready_time(mk_item(next_k[n] - 1, d_prev[n], 1'b0, 1'b1, 0)) != -1)
+          return 1'b1;
         return 1'b0;
       end
       K_STATUS: begin
@@ -1744,7 +1779,7 @@ module penola_dsc_tb;
   endfunction
 
   // One register access, checked against the model
-  task automatic reg_access_do(input bit [15:0] addr, input bit wr, input bit [31:0] wdata,
+  task automatic reg_access_do(input bit [15:0] addr, input bit wr, input bit [31:0] wdata, input bit chained,
                             output bit [31:0] rdata, output bit err, output bit done);
     longint ts, te, ps;
     int kind, n, w, want, cls, key;
@@ -1752,7 +1787,9 @@ module penola_dsc_tb;
     bit [31:0] cur;
     kind = decode(addr, n, w);
     key = int'(addr & 16'hFFFC);
-    apb_xfer(addr, wr, wdata, rdata, err, done, ts, te, ps);
+    apb_xfer(addr, wr, wdata, chained, rdata, err, done, ts, te, ps);
+    if (done)
+      count_chain(chained, kind, key, wr, err);
     if (!done) begin
       // abandoned by presetn: the crossing may still finish the write on the clk side
       if (wr && writable(kind))
@@ -1819,6 +1856,22 @@ module penola_dsc_tb;
       fail($sformatf("read of %04x returned %08x, expected %s", addr, rdata, exp));
   endtask
 
+  task automatic count_chain(bit chained, int kind, int key, bit wr, bit err);
+    if (chained) begin
+      b2b_count = b2b_count + 1;
+      if (prev_err)
+        b2b_after_err = b2b_after_err + 1;
+      if (kind == K_TABLE && prev_kind != K_TABLE && prev_kind != K_INVALID)
+        b2b_table_after_reg = b2b_table_after_reg + 1;
+      if (!wr && prev_wr && key == prev_key)
+        b2b_read_after_write = b2b_read_after_write + 1;
+    end
+    prev_err = err;
+    prev_wr = wr;
+    prev_kind = kind;
+    prev_key = key;
+  endtask
+
   // Register accesses go through one server process, so the checking code exists once
   bit        req_valid = 1'b0;
   bit [15:0] req_addr;
@@ -1827,6 +1880,7 @@ module penola_dsc_tb;
   bit [31:0] rsp_rdata;
   bit        rsp_err;
   bit        rsp_done;
+  bit        rsp_chained;
 
   task automatic reg_access(input bit [15:0] addr, input bit wr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit err, output bit done);
@@ -1842,17 +1896,31 @@ module penola_dsc_tb;
     done = rsp_done;
   endtask
 
+  // The response goes back in the last cycle of the access phase, so that a caller's next request can
+  // take the following cycle as its setup phase
   initial begin : register_server
     bit [31:0] r;
-    bit e, d;
+    bit e, d, chained;
+    chained = 1'b0;
     forever begin
       wait (req_valid == 1'b1);
-      reg_access_do(req_addr, req_wr, req_wdata, r, e, d);
-      apb_idle();
+      reg_access_do(req_addr, req_wr, req_wdata, chained, r, e, d);
       rsp_rdata = r;
       rsp_err = e;
       rsp_done = d;
+      rsp_chained = chained;
       req_valid = 1'b0;
+      chained = 1'b0;
+      if (presetn === 1'b1)
+        @(negedge pclk);
+      if (d && req_valid && presetn === 1'b1 && (b2b_force || urange(rnd_apb(), 0, 99) < b2b_percent)) begin
+        chained = 1'b1;
+      end else begin
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_addr = 16'(rnd_apb());
+        apb_write = rnd_apb() & 1;
+      end
     end
   end
 
@@ -1934,6 +2002,81 @@ module penola_dsc_tb;
   function automatic bit [15:0] lane_addr(int n, bit [11:0] off);
     return 16'((n + 1) << 12) | 16'(off);
   endfunction
+
+  // Back-to-back transfers
+
+  task automatic chain_add(bit [15:0] addr, bit wr, bit [31:0] data);
+    xfer_t x;
+    x.addr = addr;
+    x.wr = wr;
+    x.data = data;
+    chain_q.push_back(x);
+  endtask
+
+  // Runs the queued transfers with no idle cycle between them, each checked like any other
+  task automatic chain_run();
+    bit [31:0] r;
+    bit e, d, d_prev;
+    b2b_force = 1'b1;
+    d_prev = 1'b0;
+    for (int i = 0; i < chain_q.size(); i++) begin
+      reg_access(chain_q[i].addr, chain_q[i].wr, chain_q[i].data, r, e, d);
+      if (i > 0 && d_prev && d && !rsp_chained)
+        fail($sformatf("bench: transfer %0d of a chain, to %04x, did not follow at once", i, chain_q[i].addr));
+      d_prev = d;
+    end
+    b2b_force = 1'b0;
+    chain_q.delete();
+  endtask
+
+  // Every read-write word of lane n written and read back at once, then restored; table accesses
+  // right behind register accesses; transfers right behind apb_slverr
+  task automatic chain_lane(int n);
+    bit [11:0] rw [4];
+    bit [15:0] a, t;
+    bit [31:0] old, x;
+    int kind, nn, w;
+    rw = '{O_SHD, O_SHR, O_ACCEL, O_PHASE};
+    chain_add(16'h0000, 1'b0, 32'h0);
+    foreach (rw[i]) begin
+      a = lane_addr(n, rw[i]);
+      kind = decode(a, nn, w);
+      old = model_value(kind, n, 0);
+      x = old ^ (rnd_test() | 32'h1);
+      chain_add(a, 1'b1, x);
+      chain_add(a, 1'b0, 32'h0);
+      chain_add(a, 1'b1, old);
+      chain_add(a, 1'b0, 32'h0);
+    end
+
+    // table behind register, both ways
+    w = urange(rnd_test(), 0, 255);
+    t = lane_addr(n, O_TABLE + 12'(4 * w));
+    old = tbl[n][w];
+    x = tbl_known[n][w] ? old ^ 32'h0001_0001 : rnd_test();
+    chain_add(lane_addr(n, O_CONTROL), 1'b1, (rnd_test() & 32'hFFFF_FFFE) | 32'(ctrl[n]));
+    chain_add(t, 1'b1, x);
+    chain_add(t, 1'b0, 32'h0);
+    chain_add(lane_addr(n, O_CONTROL), 1'b0, 32'h0);
+    chain_add(t, 1'b0, 32'h0);
+    chain_add(16'h0004, 1'b0, 32'h0);
+    chain_add(t, 1'b1, tbl_known[n][w] ? old : x);
+    chain_add(t, 1'b0, 32'h0);
+
+    // behind apb_slverr
+    chain_add(lane_addr(n, 12'h02C), 1'b0, 32'h0);
+    chain_add(lane_addr(n, O_SHD), 1'b0, 32'h0);
+    chain_add(lane_addr(n, 12'h3F0), 1'b1, rnd_test());
+    chain_add(lane_addr(n, O_STATUS), 1'b1, 32'h0);
+    chain_add(lane_addr(n, O_STATUS), 1'b0, 32'h0);
+    chain_add(lane_addr(LANES, O_CONTROL), 1'b1, rnd_test());
+    chain_add(lane_addr(n, O_ACTIVE), 1'b1, rnd_test());
+    chain_add(lane_addr(n, O_ACTIVE), 1'b0, 32'h0);
+    chain_add(16'h0010, 1'b0, 32'h0);
+    chain_add(16'h0008, 1'b0, 32'h0);
+    chain_add(lane_addr(n, O_UDELAY), 1'b0, 32'h0);
+    chain_run();
+  endtask
 
   // ---------------------------------------------------------------
   // Test helpers
@@ -2080,6 +2223,8 @@ module penola_dsc_tb;
                  quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
     if (order_check)
       $display("summary: %0d rotated spectra in frame order, lanes up to %0d spectra apart", order_checked, skew_max);
+    $display("summary: %0d back-to-back transfers (%0d setup phases at the ports), %0d behind apb_slverr, %0d table accesses behind a register, %0d reads right after a write to the same word",
+             b2b_count, b2b_port, b2b_after_err, b2b_table_after_reg, b2b_read_after_write);
     if (defers_forced > 0 || steps_forced > 0)
       $display("summary: nearest history need taken below the band %0d, deferred above it %0d", need_below, need_above);
     if (errors == 0) begin
@@ -2134,6 +2279,8 @@ module penola_dsc_tb;
       load_table(n, 1'b0);
       set_rotation(n, 1'b1);
     end
+    chain_lane(0);
+    chain_lane(5);
     k_end = next_k[0] + 50;
     wait_index(0, k_end);
     drain();
@@ -2170,6 +2317,7 @@ module penola_dsc_tb;
       wait_input_frame(j + 24 * e);
       epoch_request(0, 0);
       rd_check(16'h000C);
+      chain_lane(2 * e + 1);
     end
     wait_all_past(last_switch + 20);
 
@@ -2250,6 +2398,8 @@ module penola_dsc_tb;
     load_table(3, 1'b0);
     set_rotation(0, 1'b1);
     set_rotation(3, 1'b1);
+    chain_lane(0);
+    chain_lane(4);
 
     // lane 0 alone
     wr32(lane_addr(0, O_SHD), 32'(q22(173.25)));
@@ -2313,6 +2463,8 @@ module penola_dsc_tb;
       rd_check(16'h0000);
       rd_check(lane_addr(0, O_SHR));
     end
+    chain_lane(0);
+    chain_lane(1);
 
     // disabled: refused until the last rotated spectrum has passed, then it works
     set_rotation(0, 1'b0);
@@ -2323,6 +2475,8 @@ module penola_dsc_tb;
         ok = 1;
     end
     require(ok, "table readable once rotation is idle");
+    chain_lane(0);
+    chain_lane(2);
     for (int i = 0; i < 24; i++) begin
       w = urange(rnd_test(), 0, 255);
       wr32(lane_addr(0, O_TABLE + 12'(4 * w)), table_word(w, 1'b1));
@@ -2400,6 +2554,33 @@ module penola_dsc_tb;
         rd_check(b);
       end
     require(interrupted >= len, "presetn inside transfers");
+
+    // presetn in each cycle of the second of two back-to-back transfers
+    interrupted = 0;
+    for (int off = 0; off <= len + 1; off++) begin
+      int first;
+      a = lane_addr(off % LANES, O_SHR);
+      first = ap_started;
+      fork
+        begin
+          chain_add(lane_addr((off + 1) % LANES, O_SHD), 1'b0, 32'h0);
+          chain_add(a, 1'b1, rnd_test());
+          chain_add(a, 1'b0, 32'h0);
+          chain_run();
+        end
+        begin
+          while (ap_started < first + 2)
+            @(posedge pclk);
+          repeat (off) @(posedge pclk);
+          if (ap_open)
+            interrupted = interrupted + 1;
+          pulse_prst(PRST_CYCLES);
+        end
+      join
+      rd_check(a);
+    end
+    require(interrupted >= len, "presetn inside back-to-back transfers");
+    chain_lane(2);
     for (int n = 0; n < lanes_n; n++) begin
       rd_check(lane_addr(n, O_SHD));
       rd_check(lane_addr(n, O_SHR));
@@ -2465,6 +2646,9 @@ module penola_dsc_tb;
     for (int n = 0; n < lanes_n; n++)
       require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
 
+    chain_lane(4);
+    chain_lane(7);
+
     // counters clear on a write, status on a write of ones
     for (int n = 0; n < lanes_n; n++) begin
       wr32(lane_addr(n, O_DEFER), 32'h0);
@@ -2501,6 +2685,7 @@ module penola_dsc_tb;
         rd_check(16'h0004);
         rd_check(16'h0008);
         rd_check(lane_addr(1, O_CONTROL));
+        chain_lane(1);
       end
     join
 
@@ -2511,6 +2696,7 @@ module penola_dsc_tb;
     rd_check(lane_addr(0, O_TABLE + 12'h014));
     rd_check(16'h0004);
     wait_clk(1200);
+    chain_lane(3);
     for (int n = 0; n < lanes_n; n++)
       set_lane(n, 41.7 + 9.3 * n, (n % 2) ? -0.045 : 0.045);
     epoch_request(0, 0);
@@ -2596,6 +2782,8 @@ module penola_dsc_tb;
     for (int n = 0; n < lanes_n; n++)
       set_lane(n, 7.3 + 2.0 * n, 0.0);
     epoch_request(0, 0);
+    chain_lane(0);
+    chain_lane(6);
     wait_all_past(last_switch + 4);
     drain();
     quiet_check();
@@ -2626,6 +2814,8 @@ module penola_dsc_tb;
       require(st_bits[n][0], $sformatf("lane %0d saturated at 0", n));
     for (int n = 4; n < 7; n++)
       require(st_bits[n][1], $sformatf("lane %0d saturated at 512", n));
+    chain_lane(1);
+    chain_lane(3);
 
     // held at the ends with rate 0, then the flags clear
     valid_mode = 1;
@@ -2661,6 +2851,7 @@ module penola_dsc_tb;
       require(last_switch == j + 3 + (i == 3 ? 1 : 0), "switch index from the beat's frame");
       rd_check(16'h000C);
     end
+    chain_lane(5);
     wait_all_past(last_switch + 4);
     drain();
     quiet_check();
@@ -2729,6 +2920,7 @@ module penola_dsc_tb;
       rd_check(lane_addr(n, O_PHASE));
       wr32(lane_addr(n, O_TABLE + 12'h3FC), rnd_test());
       rd_check(lane_addr(n, O_TABLE + 12'h3FC));
+      chain_lane(n);
     end
 
     // read-only registers ignore writes
@@ -2770,6 +2962,7 @@ module penola_dsc_tb;
     epoch_request(0, 0);
     rd_check(16'h000C);
     wait_all_past(last_switch + 4);
+    chain_lane(6);
     for (int n = 0; n < lanes_n; n++) begin
       rd_check(16'h0008);
       rd_check(lane_addr(n, O_FINDEX));
@@ -2804,6 +2997,7 @@ module penola_dsc_tb;
     for (int n = 0; n < lanes_n; n++)
       set_lane(n, 33.5 + 17.0 * n, 0.0);
     epoch_request(0, 0);
+    chain_lane(6);
     wait_input_frame(4090);
     for (int n = 0; n < lanes_n; n++)
       set_lane(n, 58.25 + 17.0 * n, 0.0);
@@ -2917,6 +3111,9 @@ module penola_dsc_tb;
     endcase
     if (order_check)
       require(order_checked > 0, "rotated spectra checked for frame order");
+    require(b2b_after_err > 0 && b2b_table_after_reg > 0 && b2b_read_after_write > 0,
+            "back-to-back transfers of each kind");
+    require(b2b_port >= b2b_count, "back-to-back setup phases at the ports");
     finish_run();
   end
 
