@@ -13,6 +13,11 @@ SDC_FILES = $(wildcard constraints/$(DESIGN).*.sdc)
 FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 LOGS = $(FLOW_BUILD)/logs
 
+# Slow-corner views that give the cell areas by unit
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,512x64 256x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
 .PHONY: synth floorplan place cts grt route finish gds FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -37,7 +42,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
 	$(SYNTH_RUN) $(DESIGN) $(FLOW_BUILD) $(FUNC_SDC) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area' $(LOGS)/1_synth.log
 	@mkdir -p $(FLOW_BUILD)/reports
-	python3 flow/lib/cell_counts.py $@ > $(FLOW_BUILD)/reports/1_synth.units.txt
+	python3 flow/lib/cell_counts.py $@ 8 $(UNIT_LIBERTY) > $(FLOW_BUILD)/reports/1_synth.units.txt
 
 $(FLOW_BUILD)/2_floorplan.sum: $(FLOW_BUILD)/1_synth.v FORCE
 	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl)

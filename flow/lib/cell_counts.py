@@ -3,7 +3,8 @@
 
 Registers, macros and kept cells carry their unit in their names. A gate that synthesis
 named anew counts for the unit of the first named cell that it drives.
-Usage: cell_counts.py NETLIST [LANES]
+Area comes from the Liberty files given after the lane count (cells and macros).
+Usage: cell_counts.py NETLIST [LANES [LIBERTY...]]
 """
 import re
 import sys
@@ -11,6 +12,7 @@ from collections import Counter, defaultdict
 
 netlist = sys.argv[1]
 lanes = int(sys.argv[2]) if len(sys.argv) > 2 else 8
+liberty_files = sys.argv[3:]
 
 instance = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\($")
 connection = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
@@ -69,13 +71,39 @@ def unit_of(name, seen):
     return None
 
 
+# Cell areas
+area = {}
+for path in liberty_files:
+    cell = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+        match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if match and cell and cell not in area:
+            area[cell] = float(match.group(1))
+missing = sorted({master for master in cells.values() if master not in area}) if area else []
+if missing:
+    sys.exit("cell_counts: no area for " + ", ".join(missing[:5]))
+
 sys.setrecursionlimit(100000)
 counts = Counter()
-for name in cells:
-    counts[unit_of(name, set()) or "top"] += 1
+areas = Counter()
+for name, master in cells.items():
+    unit = unit_of(name, set()) or "top"
+    counts[unit] += 1
+    areas[unit] += area.get(master, 0.0)
 
-print(f"{'unit':<28}{'cells':>10}{'per lane':>10}")
+if area:
+    print(f"{'unit':<36}{'cells':>10}{'per lane':>10}{'area um2':>12}{'per lane':>10}")
+else:
+    print(f"{'unit':<36}{'cells':>10}{'per lane':>10}")
 for unit, count in sorted(counts.items(), key=lambda item: -item[1]):
     per_lane = f"{count / lanes:.0f}" if unit.startswith("lane") else ""
-    print(f"{unit:<28}{count:>10}{per_lane:>10}")
-print(f"{'total':<28}{sum(counts.values()):>10}")
+    line = f"{unit:<36}{count:>10}{per_lane:>10}"
+    if area:
+        area_per_lane = f"{areas[unit] / lanes:.0f}" if unit.startswith("lane") else ""
+        line += f"{areas[unit]:>12.0f}{area_per_lane:>10}"
+    print(line)
+total = f"{'total':<36}{sum(counts.values()):>10}{'':>10}"
+print(total + (f"{sum(areas.values()):>12.0f}" if area else ""))
