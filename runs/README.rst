@@ -132,6 +132,83 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.054
      - 59.9%
+   * - r05 base tree
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.657
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.054
+     - 59.9%
+   * - r05 clk trunk (not adopted)
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.589
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.144
+     - 61.4%
+   * - r05 base tree, no buffer spacing
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.834
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.046
+     - 59.8%
+   * - r05 no spacing final (adopted)
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.808
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 2.046
+     - 59.8%
+   * - r05 no spacing, sign-off clocks and slack
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - clocks and slack checks, PASS
+     - +0.773
+     - 0
+     - +0.029
+     -
+     -
+     - 2.046
+     - 59.8%
+   * - r05 second trunk (not adopted)
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.632
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.099
+     - 60.6%
+   * - r05 second trunk, small leaves (not adopted)
+     - 24cbef6
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.672
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.068
+     - 60.1%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 8 edges over the adjusted capacity on every
@@ -144,4 +221,5 @@ Records:
 - ``r03_frozen_outline.rst``: outline fixed at RTL freeze
 - ``s02_test_net_slew.rst``: slew on a scan-enable net, and r04
 - ``s03_signoff_pass.rst``: whole sign-off of revision A
+- ``r05_clock_structure.rst``: clk trunks along the SRAM-free band, and the tree without buffer spacing
 - ``cell_counts.rst``: cells by unit at the first synthesis

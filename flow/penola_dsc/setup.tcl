@@ -64,6 +64,5 @@ set place_density 0.60
 # IHP's flops and buffers allow a fanout of 8, the tree's leaves included.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 160
 set cts_max_skew 0.2
 set hold_margin 0.1
