@@ -19,7 +19,13 @@ if {$antenna_nets > 0} {
 
 # Repairs on extracted wires. Hold into the SRAMs' address and data pins is what extraction
 # shows short of the estimate.
+# The test ports leave case analysis for these repairs, because the limits of a net held constant
+# are not checked, so a long scan_en branch that extraction put over the slew limit was never
+# repaired (run r06).
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} -hold_margin 0.03
+set_case_analysis 0 $test_ports
 
 # Fill without decap, which breaks Metal1 spacing beside some cells
 filler_placement $fill_cells
