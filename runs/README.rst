@@ -209,10 +209,54 @@ Utilization adds the macros and divides by the core.
      -
      - 2.068
      - 60.1%
+   * - r06 revision A final
+     - c6032f5
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.679
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 2.043
+     - 59.7%
+   * - r07 revision B placement
+     - 68b6b50 (patch), c6032f5
+     - 5,233.9 x 1,164.2
+     - placement
+     - +0.366
+     - 0
+     - -0.226 (before repair)
+     -
+     -
+     - 2.161
+     - 61.7%
+   * - r07 revision B global route
+     - 68b6b50 (patch), c6032f5
+     - 5,233.9 x 1,164.2
+     - global route
+     - +0.716
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2.271
+     - 63.5%
+   * - r07 revision B final
+     - 68b6b50 (patch), c6032f5
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.585
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2.271
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
-router's log also reports 2 to 8 edges over the adjusted capacity on every
-run, each with free tracks left.
+router's log also reports 2 to 9 edges over the adjusted capacity on every
+run of revision A and 126 on revision B's (r07), each with free tracks left.
 
 Records:
 
@@ -222,4 +266,6 @@ Records:
 - ``s02_test_net_slew.rst``: slew on a scan-enable net, and r04
 - ``s03_signoff_pass.rst``: whole sign-off of revision A
 - ``r05_clock_structure.rst``: clk trunks along the SRAM-free band, and the tree without buffer spacing
-- ``cell_counts.rst``: cells by unit at the first synthesis
+- ``r06_scan_enable_after_routing.rst``: scan-enable slew after routing, with the new clock tree
+- ``r07_revision_b_layout.rst``: revision B in revision A's outline
+- ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
