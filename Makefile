@@ -31,9 +31,10 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff_early
 
-# Landing check: sources, the flow at full size through detailed routing, and the own checks
+# Landing check: sources, the flow at full size through detailed routing, and the own checks,
+# for revision A and then revision B
 .PHONY: ci
-ci: model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop
+ci: model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop ci-b
 
 # Feed points of the drop analysis follow the routed grid: the committed list must match it
 .PHONY: power-sources
@@ -41,12 +42,15 @@ power-sources: gds
 	$(PYTHON) signoff/power_sources.py $(FLOW_BUILD)/6_final.def | diff -q - signoff/penola_dsc.power.toml \
 		|| { echo "signoff/penola_dsc.power.toml is stale: regenerate it with signoff/power_sources.py"; exit 1; }
 
-# Whole sign-off of the routed design, then the own checks that it does not make
+# Whole sign-off of both routed revisions, each followed by the own checks that it does not make.
+# Revision B's grid is held to A's, so the feed points of A's drop analysis serve both.
 .PHONY: signoff
-signoff: gds power-sources
+signoff: gds gds-b power-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
+	signoff run $(REVB_CONFIG) --out build/signoff_full_b || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b || status=1; \
 	exit $$status
 
 # Small layout picture for the README, from the flow's picture of the routed design
