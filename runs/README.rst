@@ -220,6 +220,17 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.043
      - 59.7%
+   * - s04 sign-off of r06 (all but the project group)
+     - c6032f5
+     - 5,233.9 x 1,164.2
+     - sign-off, 27 checks passed
+     - +0.771
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.043
+     - 59.7%
    * - r07 revision B placement
      - 68b6b50 (patch), c6032f5
      - 5,233.9 x 1,164.2
@@ -268,4 +279,5 @@ Records:
 - ``r05_clock_structure.rst``: clk trunks along the SRAM-free band, and the tree without buffer spacing
 - ``r06_scan_enable_after_routing.rst``: scan-enable slew after routing, with the new clock tree
 - ``r07_revision_b_layout.rst``: revision B in revision A's outline
+- ``s04_revision_a_new_tree.rst``: sign-off of revision A with the new clock tree
 - ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
