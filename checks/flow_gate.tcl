@@ -50,6 +50,9 @@ if {![file readable $spef]} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
     unset_case_analysis [get_ports {scan_en test_mode}]
+    # These parasitics are nominal, and sign-off's slow corner has 1.12 times their capacitance,
+    # so slew is held to the 1.0 ns limit divided by that factor.
+    set_max_transition [expr {1.0 / 1.12}] [current_design]
     read_spef $spef
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set slew [sta::max_slew_violation_count]

@@ -22,6 +22,9 @@ if {$antenna_nets > 0} {
 # The test ports leave case analysis for these repairs, because the limits of a net held constant
 # are not checked, so a long scan_en branch that extraction put over the slew limit was never
 # repaired (run r06).
+# The extraction here is nominal, while sign-off times the slow corner with 1.12 times its
+# capacitance, so the repairs aim under the 1.0 ns slew limit divided by that factor (run s05).
+set_max_transition [expr {1.0 / 1.12}] [current_design]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} -hold_margin 0.03
