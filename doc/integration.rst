@@ -9,58 +9,150 @@ needs to place, supply, clock, time and test it. What the block does at its
 ports is specified in *Penola-DSC interface*, and how it was laid out in
 *Penola-DSC specification, Floorplan*.
 
-The figures come from the routed revision A in the frozen outline
-(``build/penola_freeze``), built by ``make gds`` and
-``make handoff FLOW_BUILD=build/penola_freeze``. The file named with each
-figure lies in that folder unless a path says otherwise.
+The block comes in two revisions with the same outline, pins, macros and
+grid, so the top can take either without a change to its floorplan or
+supply. Revision A is signed off in run s03. Revision B, the final RTL drop,
+adds the second-order delay model and is signed off in a run of its own.
 
-Outline
--------
+Figures marked s03 come from that sign-off run on revision A's routed
+database. Figures marked *hand-off* come from ``make handoff`` and
+``make handoff-compare`` on a copy of the same database (s03's DEF, ODB, GDS
+and netlist, unchanged). Note that the clock tree of revision A may still
+be rebuilt, since a new clock structure is being evaluated, and that the
+flow now builds revision A with it. That layout has not been signed off, so
+every clock and port timing figure below is s03's. Once it is, ``make
+handoff`` on it writes the new figures into the views, and these notes must
+follow. Figures of revision B are placeholders, marked *B: after its
+sign-off*, until B's sign-off run exists.
 
-The core is set in ``flow/penola_dsc/floorplan.tcl`` as 10,904 sites of
-0.48 um by 308 rows of 3.78 um, with 10.08 um of margin east and west and
-11.34 um north and south. The block's origin is the south-west corner of the
-die.
+Revisions
+---------
+
+Both revisions are built by the same flow scripts in the same outline. The
+flow places macros and pins by name and bus index, and revision B's sign-off
+configuration holds its ports, pins, pin order and outline to revision A's
+routed DEF. The project's own check holds every macro's name, position and
+orientation and every power-grid shape identical between the two.
+
+The same in both:
+
+* outline, pin positions and pin order (`Pins`_)
+* macro placement (`Outline and macros`_)
+* supply pins and the TopMetal2 strap pattern that the drop analysis
+  assumes (`Power`_)
+* clocks, port budgets and reset lengths (`Clocks and resets`_)
+* 16 scan chains, with chain 15 holding the ``pclk`` domain
+* the pairing of rotated spectra across lanes
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Delay model
+     - delay and rate
+     - adds the delay acceleration and the phase offset
+   * - ACCEL (0x00C) and PHASE_OFFSET (0x010) in every lane's block
+     - read 0, writes ignored
+     - read and write, as *Penola-DSC interface, Registers* gives
+   * - ID register, revision field
+     - 0x0A
+     - 0x0B
+   * - Synthesized cells
+     - 104,437 (s03)
+     - *B: after its sign-off*
+   * - Placed cells
+     - 126,556 (s03)
+     - *B: after its sign-off*
+   * - Utilization
+     - 59.9% (s03)
+     - *B: after its sign-off* (the specification's limit is 65%)
+   * - Power on the bench's workload
+     - 165.1 mW (s03)
+     - *B: after its sign-off*
+   * - Static drop, VDD and VSS
+     - 0.128% and 0.100% (s03)
+     - *B: after its sign-off*
+   * - Clock insertion delay
+     - `Clocks and resets`_ (s03)
+     - *B: after its sign-off*
+   * - Timing-model figures
+     - `Port timing`_ (hand-off)
+     - *B: after its sign-off*
+   * - Scan chain lengths
+     - `Scan test`_ (s03)
+     - *B: after its sign-off*
+
+Software written for revision B runs on revision A with no acceleration and
+no offset, because A's ACCEL and PHASE_OFFSET read as zero.
+
+Outline and macros
+------------------
+
+The block is placed unrotated (R0), with its origin at the south-west corner
+of the die. Its pins, its supply pins and the feed points of its drop
+analysis all assume that orientation.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-     - Source
    * - Die
-     - 5,254.08 x 1,186.92 um
-     - ``6_final.def``, ``DIEAREA``
+     - 5,254.08 x 1,186.92 um (s03)
    * - Core
-     - 5,233.92 x 1,164.24 um
-     - ``floorplan.tcl``
-   * - Core corners
-     - (10.08, 11.34) and (5,244.00, 1,175.58) um
-     - ``floorplan.tcl``
+     - 5,233.92 x 1,164.24 um, from (10.08, 11.34) to (5,244.00, 1,175.58) um (s03)
    * - Lane column
      - 654.24 um, lane 0 at the west end
-     - ``floorplan.tcl``
    * - Utilization
-     - 59.9%
-     - ``reports/6_final.timing.rpt``
+     - 59.9% (s03)
 
-The block is placed unrotated (R0). Its pins, its supply pins and the feed
-points of its drop analysis all assume that orientation.
+The SRAMs stand in three rows. Each sine table is at the south edge of its
+own column. The delay buffers are wider than a column, so they alternate
+between two rows near the north edge, and the first and last are pulled in
+to the core's edges. The origins below are those of s03's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lanes
+     - Origin x (um)
+     - Origin y (um)
+     - Orientation
+   * - Delay buffers, 512x64
+     - 0, 2, 4, 6
+     - 10.08, 1,253.28, 2,561.76, 3,870.24
+     - 971.46
+     - N
+   * - Delay buffers, 512x64
+     - 1, 3, 5, 7
+     - 599.04, 1,907.52, 3,216.00, 4,459.52
+     - 714.42
+     - N
+   * - Sine tables, 256x32
+     - 0 to 7
+     - 129.12 + 654.24 n
+     - 26.46
+     - FS
 
 Pins
 ----
 
 Every signal pin sits on the die edge, Metal2 on the north and south edges
-and Metal3 on the east and west edges. ``make handoff`` writes the exact order
-to ``handoff/penola_dsc.pins.txt``, one pin a line with its edge, layer and
-centre (x, y in um, block coordinates). The file lists the north edge first,
-then east, south and west. Along the north and south edges pins run from west
-to east, along the east and west edges from south to north.
+and Metal3 on the east and west edges. ``make handoff`` writes the exact
+order to ``penola_dsc.pins.txt``, one pin a line with its edge, layer and
+centre (x, y in um, block coordinates). It lists the north edge first, then
+east, south and west. Along the north and south edges pins run from west to
+east, along the east and west edges from south to north.
 
 Lane ``n`` owns bits ``[16n+15:16n]`` of the 16-bit buses, ``[32n+31:32n]``
-of the 32-bit buses and bit ``n`` of the one-bit buses. The rule is that each
-lane's pins stay in its own column, so the wires to the neighbours run
-straight.
+of the 32-bit buses and bit ``n`` of the one-bit buses, and its pins stay in
+its own column, so the wires to the neighbours run straight. The counts and
+positions below are those of the hand-off pin order.
 
 =====  ======  =============================================  ====  ==============================================
 Edge   Layer   Ports                                          Pins  Order
@@ -71,9 +163,9 @@ south  Metal2  ``frame_*``, ``spectrum_*``                    432   in lane ``n`
 south  Metal2  ``clk``                                        1     alone, at x = 2,627.04 um, the middle of the
                                                                     edge
 east   Metal3  ``rotated_*``                                  272   lane order from the south, lane 0 lowest, from
-                                                                    y = 18.5 to 701.0 um, below the delay buffers
-west   Metal3  ``pclk``, ``presetn``, ``apb_*``, ``epoch``,   123   in that order from the south, from y = 21.0
-               ``rst_n``, ``scan_en``, ``test_mode``,                to 955.5 um, below lane 0's delay buffer
+                                                                    y = 18.48 to 700.98 um, below the delay buffers
+west   Metal3  ``pclk``, ``presetn``, ``apb_*``, ``epoch``,   123   in that order from the south, from y = 21.00
+               ``rst_n``, ``scan_en``, ``test_mode``,                to 955.50 um, below lane 0's delay buffer
                ``scan_in``, ``scan_out``
 =====  ======  =============================================  ====  ==============================================
 
@@ -86,28 +178,46 @@ Power
 
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. They are 2.2 um wide, and each net repeats every
-75.6 um, VDD from x = 60.38 um (69 straps) and VSS from x = 22.58 um
-(70 straps), each measured at the strap's west side (``handoff/penola_dsc.lef``).
-Inside the block, Metal1 rails follow the rows and Metal5 straps over every
+75.6 um: VDD from x = 60.38 um (69 straps) and VSS from x = 22.58 um
+(70 straps), each measured at the strap's west side in the hand-off LEF.
+Inside the block, Metal1 rails follow the rows, and Metal5 straps over every
 SRAM join its Metal4 supply pins to TopMetal1. Nothing is drawn on
 TopMetal2, and the LEF leaves that layer free.
 
 The chip's TopMetal2 straps run east to west over the block and join the
-TopMetal1 straps with TopVia2 wherever they cross. They must come as one VDD
-and one VSS strap in every 100 um of the block's height, VDD 25 um and VSS
-75 um above the start of each 100 um, counted from the block's south edge. In
-the frozen outline that gives 12 VDD rows (y = 25 to 1,125 um) and 12 VSS
-rows (y = 75 to 1,175 um), so 828 VDD and 840 VSS crossings. The block's
-static drop analysis feeds its grid at exactly these crossings
-(``signoff/power_sources.py``), so the chip must place the block with its
-south edge at the start of a 100 um period of its TopMetal2 pattern. Another
-offset or orientation moves the feed points, and the block's drop analysis
-must then be run again with the new ones.
+TopMetal1 straps with TopVia2 wherever they cross. The block's drop analysis
+assumes one VDD and one VSS strap in every 100 um of the block's height, VDD
+25 um and VSS 75 um above the start of each 100 um, counted from the block's
+south edge. In this outline that gives 12 VDD rows (y = 25 to 1,125 um) and
+12 VSS rows (y = 75 to 1,175 um), so 828 VDD and 840 VSS crossings. The chip
+must therefore place the block with its south edge at the start of a 100 um
+period of its TopMetal2 pattern. With another offset or orientation the feed
+points move, and the block's drop analysis must be run again with them.
 
-The static drop limit of 3% of the supply on each rail is the
-specification's figure for this block alone. The drop of the chip's own grid,
-from the pads down to those TopMetal2 crossings, adds to it and must be
-budgeted at the top.
+The specification's limit is a static drop of 3% of the supply on each rail,
+which is 36 mV at 1.2 V, and the drop of the chip's grid adds to the
+block's. The analysis treats every crossing as an ideal source at the full
+supply, so the block's figure covers its own grid from the TopMetal2
+crossings down to the cells, and the chip's grid must hold the crossings
+within the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop (s03)
+     - Left to the chip's grid
+   * - VDD
+     - 1.54 mV, 0.128%
+     - 34.5 mV, 2.87%
+   * - VSS
+     - 1.20 mV, 0.100%
+     - 34.8 mV, 2.90%
+
+The drop was computed at the bench workload's power of 165.1 mW (s03).
+Revision B's drop is *B: after its sign-off*. Its grid is identical but it
+holds more logic, so the chip's share must be set from the larger of the
+two revisions' figures.
 
 Clocks and resets
 -----------------
@@ -116,201 +226,279 @@ Clocks and resets
 them inside the block is synchronized and bounded to one ``clk`` period. The
 chip therefore needs no relation between them.
 
-The port budgets below count from the mean clock arrival at the block's
-registers, so the top must balance its own clock tree to the block's
-insertion delay. The models carry it as the clock pin's clock-tree path, for
-``clk`` 2.29 to 2.56 ns in the slow model and 1.00 to 1.10 ns in the fast one
-(at no input slew). The latencies in this table run from the clock pin to the registers, with the 5%
-derates (``handoff/penola_dsc_CORNER.clock.rpt``, frozen build).
-
-========  ==================  ===============  ==================  ==================  ==================
-Clock     Functional period   Shift period     Slow (ns)           Typical (ns)        Fast (ns)
-========  ==================  ===============  ==================  ==================  ==================
-``clk``   7.8125 ns           40 ns            2.177 to 2.684      1.384 to 1.705      0.951 to 1.159
-``pclk``  20 ns               40 ns            1.820 to 2.075      1.161 to 1.329      0.805 to 0.926
-========  ==================  ===============  ==================  ==================  ==================
-
-The spread over the ``clk`` registers is thus 0.51 ns at the slow corner and
-0.21 ns at the fast one. Note that ``reports/4_cts.skew.rpt`` reads 1.60 ns
-for ``clk``, because it pairs a register with the clock pin of a clock gate
-in the register bridge.
-
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
-assert asynchronously and are released through two register stages of their
-own clock inside the block, so the chip may drive them from any source. Their
-minimum lengths are 2,048 ``clk`` cycles (16 us) for ``rst_n`` and 16
-``pclk`` cycles (320 ns) for ``presetn`` (*Penola-DSC interface, Resets*).
-Either can be asserted alone.
-
-Port timing
------------
-
-Every port is registered inside the block. The functional budgets below are
-those of ``constraints/penola_dsc.func.sdc``. Each is the external part of
-the period, counted from the mean clock arrival at the block's registers.
-Setup uncertainty is 0.25 ns on ``clk`` and 0.6 ns on ``pclk``, and hold
-uncertainty 0.05 ns. Every port is constrained with an ``sg13g2_buf_4``
-driver, a 20 fF load and a 1.0 ns transition limit.
-
-The last two columns are what the timing models give at the pins, relative to
-the edge at the block's clock pin, so they include the insertion delay. They
-are the worst over the group, read at the first point of each table (no
-clock slew, least load). A negative setup means that the data may arrive
-after the edge at the pin, because the block's tree delays the capture.
+The port budgets count from the mean clock arrival at the block's
+registers, so the top must balance its own tree to the block's insertion
+delay at every corner. The table gives the arrival at the block's
+registers, midway between early and late with the 5% derates, from the edge
+at the input of the ``sg13g2_buf_4`` that the SDC puts on each clock port.
+That driver adds 0.074 to 0.082 ns at the slow corner, 0.048 to 0.053 ns at
+the typical and 0.032 to 0.035 ns at the fast one (s03). These are s03's
+figures, and they change if the clock tree of revision A is rebuilt.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Ports
-     - Clock
-     - Budget (ns)
-     - Slow model (ns)
-     - Fast model (ns)
-   * - Samples in
-     - ``sample_*``
-     - ``clk``
-     - input 3.1
-     - setup -0.66
-     - hold 0.89
-   * - Spectra in
-     - ``spectrum_*``
-     - ``clk``
-     - input 3.5
-     - setup -0.83
-     - hold 0.86
-   * - Epoch strobe
-     - ``epoch``
-     - ``clk``
-     - input 4.3
-     - setup -1.32
-     - hold 0.75
-   * - Frames out
-     - ``frame_*``
-     - ``clk``
-     - output 3.1
-     - clock to out 3.81
-     - clock to out 1.29
-   * - Rotated spectra out
-     - ``rotated_*``
-     - ``clk``
-     - output 3.9
-     - clock to out 4.78
-     - clock to out 1.27
-   * - APB in
-     - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``
-     - ``pclk``
-     - input 10
-     - setup 1.52
-     - hold 0.69
-   * - APB out
-     - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - ``pclk``
-     - output 10
-     - clock to out 4.45
-     - clock to out 1.31
-   * - Scan, chains 0 to 14
-     - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - ``clk``
-     - input and output 3.9
-     - setup -1.21, clock to out 3.84
-     - hold 0.83, clock to out 1.35
-   * - Scan, chain 15
-     - ``scan_in[15]``, ``scan_out[15]``
-     - ``pclk``
-     - input and output 10
-     - setup -1.10, clock to out 3.38
-     - hold 0.68, clock to out 1.41
-   * - Resets
-     - ``rst_n``, ``presetn``
-     - own clock
-     - 7.8125 from the pin, no hold
-     - setup 0.11 (``rst_n``)
+   * - Clock
+     - Registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``, mean
+     - 16,152
+     - 3.084
+     - 1.938
+     - 1.312
+   * - ``clk``, range
      -
+     - 2.979 to 3.239
+     - 1.870 to 2.043
+     - 1.267 to 1.391
+   * - ``pclk``, mean
+     - 91
+     - 2.206
+     - 1.415
+     - 0.988
+   * - ``pclk``, range
+     -
+     - 2.180 to 2.232
+     - 1.397 to 1.435
+     - 0.974 to 1.004
 
-In scan shift (``constraints/penola_dsc.shift.sdc``) every port gets 16 ns
-in and out of the 40 ns period, against ``pclk`` for the APB ports,
-``presetn`` and chain 15 and against ``clk`` for the rest.
+The mean ``clk`` insertion moves by 1.77 ns between the slow and fast
+corners (s03). The top's tree to its registers that talk to the block must
+track that, or the mismatch at the other corner comes out of the port
+budgets. Revision B's insertion
+delay is *B: after its sign-off*.
+
+The functional period of ``clk`` is 7.8125 ns and that of ``pclk`` 20 ns.
+In scan shift both run at 40 ns.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both assert asynchronously and are released through two register stages of
+their own clock inside the block, so the chip may drive them from any
+source. Either can be asserted alone. Their minimum lengths are 2,048 ``clk``
+cycles (16 us) for ``rst_n`` and 16 ``pclk`` cycles (320 ns) for
+``presetn`` (*Penola-DSC interface, Resets*). These hold for both revisions.
+
+Port timing
+-----------
+
+Every port is registered inside the block. The budgets below are the
+external part of the period, counted from the mean clock arrival at the
+block's registers. Setup uncertainty is 0.25 ns on ``clk`` and 0.6 ns on
+``pclk``, and hold uncertainty 0.05 ns. Every port is constrained with an
+``sg13g2_buf_4`` driver, a 20 fF load and a 1.0 ns transition limit.
+
+=====================  ==============================================================  ========  ================
+Interface              Ports                                                           Clock     Budget (ns)
+=====================  ==============================================================  ========  ================
+Samples in             ``sample_*``                                                    ``clk``   input 3.1
+Spectra in             ``spectrum_*``                                                  ``clk``   input 3.5
+Epoch strobe           ``epoch``                                                       ``clk``   input 4.3
+Frames out             ``frame_*``                                                     ``clk``   output 3.1
+Rotated spectra out    ``rotated_*``                                                   ``clk``   output 3.9
+APB                    ``apb_*``                                                       ``pclk``  input and output 10
+Scan, chains 0 to 14   ``scan_in[14:0]``, ``scan_out[14:0]``                           ``clk``   input and output 3.9
+Scan, chain 15         ``scan_in[15]``, ``scan_out[15]``                               ``pclk``  input and output 10
+Resets                 ``rst_n``, ``presetn``                                          own       7.8125 from the pin
+=====================  ==============================================================  ========  ================
+
+In scan shift every port gets 16 ns in and out of the 40 ns period, against
+``pclk`` for the APB ports, ``presetn`` and chain 15 and against ``clk`` for
+the rest.
+
+The hand-off SDCs give each budget as a plain delay from the clock's edge at
+its port, one file for each mode and corner. The project's own constraints
+count from the clock arrival at the register nearest the mean, found at run
+time. The hand-off SDC adds that register's late arrival to each input's
+``-max`` delay and its early arrival to each ``-min`` delay, and subtracts
+them from the output delays. At the slow corner in s03 that register is
+``lane[4].lane_unit.delay.reader.entry2[56]`` for ``clk``, at 2.930 ns early
+and 3.238 ns late, so the 3.1 ns sample budget becomes
+``set_input_delay -clock clk -max 6.3385``. Read back alone on the
+hand-off netlist and SPEF, every hand-off SDC gives the same slack at every
+port as the project's constraints (`Views`_).
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's model was timed in the block's place, in a top that holds only
+the block, under that corner's hand-off functional SDC less the SRAMs'
+multicycle paths, whose pins are inside the model
+(``make handoff-compare``). Each port's worst slack was then compared with
+that of the block's own netlist and hand-off SPEF under the project's
+constraints. That reference reproduces s03: its worst slacks equal s03's
+recorded figures in both modes at all three corners, for example +0.752672 ns
+of setup at the slow corner and +0.057920 ns of hold at the fast one. s03's
+own per-port reports were overwritten by a later sign-off run before this
+comparison, so the reproduction stands in for them.
+
+The table gives the worst slack over each interface, for the block and for
+the model (hand-off), and the largest difference at any one port, model
+minus block. A positive difference means the model is optimistic.
+
+=====================  ======  ======  ===========  ======  ======  ===========
+Interface              Setup, slow corner (ns)       Hold, fast corner (ns)
+---------------------  ---------------------------  ---------------------------
+\                      Block   Model   Largest      Block   Model   Largest
+=====================  ======  ======  ===========  ======  ======  ===========
+Samples in             1.866   1.869   +0.004       0.167   0.166   -0.002
+Spectra in             2.044   2.048   +0.004       0.110   0.108   -0.002
+Epoch strobe in        1.383   1.366   -0.017       0.323   0.332   +0.009
+APB in                 5.408   5.407   -0.013       0.092   0.089   -0.014
+Scan in                1.993   1.996   +0.003       0.058   0.056   -0.002
+Frames out             2.757   2.752   -0.007       0.214   0.216   +0.002
+Rotated spectra out    0.874   0.868   -0.014       0.180   0.182   +0.003
+APB out                6.069   6.061   -0.008       0.421   0.422   +0.002
+Scan out               1.951   1.945   -0.006       0.258   0.259   +0.002
+=====================  ======  ======  ===========  ======  ======  ===========
+
+Over all ports, both checks and all three corners, the models lie within
+34 ps of the block (APB input hold at the slow corner, pessimistic), and
+are at most 15 ps optimistic (``epoch`` hold at the slow corner).
+
+Note that the models' clock-to-output arcs carry no on-chip variation,
+while their setup and hold arcs do. The chip must apply its own 5% derate
+on cell delays to the block's model as to any cell, as the comparison does.
+Timed without it, the models read 0.23 to 0.28 ns more slack at every
+output, for setup and hold alike, at the slow corner, 0.14 to 0.18 ns at
+the typical and 0.09 to 0.12 ns at the fast one (hand-off).
+
+Parasitics of each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extraction rules for its own flow (``IHP_rcx_patterns.rules``,
+the only set that its LibreLane configuration and the OpenROAD platform
+name) are nominal. The kit also ships three sets made with open tools
+(``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``), which its flow
+configuration leaves unused. Against their nominal set, the maximum set
+has 10 to 20% more capacitance, depending on layer and spacing, and 17%
+more resistance on Metal2 to Metal5, and the minimum set as much less.
+Sign-off times the slow corner at maximum RC and the fast corner at minimum
+by extracting once with the nominal rules and scaling every capacitance by
+1.12 and 0.88, with resistance left nominal. We read this from s03's
+parasitics, whose three SPEFs differ only in the ``*C_UNIT`` line (1.12, 1
+and 0.88 pF). The cuts take their resistance from the technology LEF.
+
+``make handoff`` does the same: one extraction of the routed DEF with
+OpenROAD's extractor and the nominal rules, and the corner's scale in the
+unit line of each SPEF. Each timing model reads its own corner's SPEF. On
+s03's DEF the hand-off's nominal extraction and its slow SPEF were compared
+with s03's typical and slow SPEFs with ``diff``, and differ only in their
+date lines.
 
 Views
 -----
 
-``make handoff`` builds the views from the flow's final files into
-``handoff/`` beside them, in about 25 s on 8 threads. It does not rerun the
-flow. A step whose input is missing or empty stops and names the file.
+``make handoff`` builds every view of a revision from its final files,
+without rerunning the flow, into ``handoff/`` in the revision's build
+folder: ``make handoff`` for revision A from ``build/penola_dsc``, and
+``make handoff-b`` (or ``make handoff FLOW_BUILD=build/penola_dsc_b``) for
+revision B. It first copies the final DEF, ODB, GDS and netlist and makes
+every other view from those copies, so that a flow run in the same folder
+meanwhile cannot mix two layouts. A step whose input is missing stops and
+names the file.
 
-==================================  =================================================  ==================
-File                                Content                                            Made from
-==================================  =================================================  ==================
-``penola_dsc.gds``                  layout                                             ``6_final.gds``
-``penola_dsc.lef``                  abstract, pins on their own layers, Metal1 to      ``6_final.odb``
-                                    TopMetal1 closed over the outline
-``penola_dsc_CORNER.lib``           timing model of one corner                         ``6_final.odb``
-``penola_dsc_CORNER.spef``          extracted parasitics read by that model            ``6_final.odb``
-``penola_dsc_CORNER.clock.rpt``     clock latency and skew at that corner              ``6_final.odb``
-``penola_dsc.v``                    netlist                                            ``6_final.v``
-``penola_dsc.func.sdc``,            constraints of each mode, with the shared          ``constraints/``
-``penola_dsc.shift.sdc``            settings inlined
-``penola_dsc.pins.txt``             pin order                                          ``6_final.def``
-==================================  =================================================  ==================
+==========================================  ==============================================  ===========================
+File                                        Content                                         Made from
+==========================================  ==============================================  ===========================
+``penola_dsc.def``, ``penola_dsc.odb``      routed database, as the flow wrote it           ``6_final.def``, ``.odb``
+``penola_dsc.gds``                          layout                                          ``6_final.gds``
+``penola_dsc.v``                            netlist, with the scan chains                   ``6_final.v``
+``penola_dsc.lef``                          abstract, pins on their own layers, Metal1 to   the ODB
+                                            TopMetal1 closed over the outline
+``penola_dsc_CORNER.spef``                  parasitics at the corner's RC                   the DEF
+``penola_dsc_CORNER.lib``                   timing model of one corner                      the ODB and that SPEF
+``penola_dsc_CORNER.MODE.sdc``              plain constraints of one mode at one corner     ``constraints/``
+``penola_dsc_CORNER.clock.rpt``             clock latency and skew as the model sees them   the ODB and that SPEF
+``penola_dsc.pins.txt``                     pin order                                       the DEF
+``signoff/``                                sign-off configuration with what it includes    ``signoff/``
+``MANIFEST``                                commit and checksum of every view               the views
+==========================================  ==============================================  ===========================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. Each model is written in a run of its own, with only
-that corner's Liberty loaded, because with several corners in one session
-every model would get the slow clock-to-output. The SRAMs' fast views are
-the kit's ``fast_1p32V_m55C``. Each run reads the functional SDC without its
-``set_driving_cell`` line, so that no driver's delay is counted into the
-arcs, and reads the SPEF that it has just extracted.
+``fast_1p32V_m40C``, and the modes ``func`` and ``shift``. The SRAMs' fast
+views are the kit's ``fast_1p32V_m55C``. Each timing model is written in a
+session of its own, with only that corner's Liberty loaded, because with
+several corners in one session every model would get the slow
+clock-to-output. It reads the functional SDC of its corner without
+``set_driving_cell``, so that no driver's delay is counted into the arcs.
+The models leave out the exceptions between the two clocks, whose paths stay
+inside the block.
 
-Note that the kit's extraction rules hold a single RC model. The three SPEFs
-are therefore the same nominal extraction, and the models carry no RC corner.
-The delivered SDCs source the sign-off command's SDC helper for
-``at_mean_arrival``, which the chip's timer needs as well.
+Each hand-off SDC is written by running the project's SDC against stand-ins
+of the SDC commands, which write every command out with its loops,
+variables and sourced files resolved. It needs nothing beyond the netlist.
+``make handoff`` then reads each one back in a fresh timer session on the
+hand-off netlist and SPEF of its corner. The step fails on any warning or
+error, such as an object that matches nothing, and on any port whose worst
+setup or hold slack differs by more than 0.5 ps from that under the
+project's own constraints. On s03's layout all six read back with no warning
+and no slack difference (hand-off). The step was seen to fail on an SDC
+with a misspelt port, which the timer reported as not found, and on one
+whose sample budget was 0.34 ns short, where 136 port slacks differed.
 
-We read the views of the frozen build back by hand, outside ``make``:
+``make handoff-compare`` times each model in the block's place against the
+block's own netlist and parasitics (`Timing models against the block`_). It
+is not part of ``make handoff``.
 
-* The LEF reads in OpenROAD 26Q2 as one ``BLOCK`` of 5,254.08 x 1,186.92 um
-  with 966 pins (964 signal pins, ``VDD`` and ``VSS``). Its pin shapes are
-  569 on Metal2, 395 on Metal3 and 139 on TopMetal1, and it has one
-  obstruction on each layer from Metal1 to TopMetal1 and none on TopMetal2.
-* Each Liberty reads in OpenSTA 3.1.0 without a warning, with 490 input and
-  474 output bits.
-* For every one of the 474 outputs the clock-to-output of the slow model is
-  larger than the typical one's, and that larger than the fast one's. On
-  ``clk`` they span 2.99 to 4.78 ns (slow), 1.90 to 3.02 ns (typical) and
-  1.30 to 2.03 ns (fast). The slow model's minimum ``clk`` period is 7.38 ns,
-  which matches the flow's final setup slack of 0.437 ns.
-
-Not checked yet: the views in a chip floorplan with routing to the pins,
-flat timing of the chip against the models, and the GDS against the LEF.
+The LEF abstract and the three timing models of revision A are committed in
+``views/a/``, and revision B's go to ``views/b/`` (``make views``,
+``make views-b``). Each file's first line says that ``make handoff``
+generates it. Sign-off's ``rebuilt`` check holds the committed files to
+those in ``build/penola_dsc/handoff/``, so ``make handoff`` must run
+before sign-off, and ``make views`` after any change to the layout.
 
 Rotated spectra across lanes
 ----------------------------
 
 Every lane's rotated spectra leave through one register stage at the east
-edge, exactly 7 cycles after their input beats, on every lane. The beamformer
-pairs lanes by count, not by arrival. The ``m``-th rotated spectrum of each
-lane after ``rst_n`` belongs to the same frame index, as long as no spectrum
-is dropped for want of a slope. A lane that has taken a delay step spends
-slots on replays, whose spectra leave no output, and lags the other lanes
-until the spare slots have caught it up. Lanes can therefore be up to 8
-spectra apart, and the beamformer must buffer that skew (*Penola-DSC
-interface, Spectra and rotation*). For example, after a step on lane 2 alone, lane 2's next rotated
-spectrum can arrive several frames after the other lanes' spectra of the same
-index.
+edge, exactly 7 cycles after their input beats, on every lane (bench, s03).
+The beamformer pairs lanes by count, not by arrival. The ``m``-th rotated
+spectrum of each lane after ``rst_n`` belongs to frame index ``m + 2``, as
+long as no spectrum is dropped for want of a slope. A lane that has taken a
+delay step spends slots on replays, whose spectra leave no output, and lags
+the other lanes until the spare slots have caught it up. Lanes can therefore
+be up to 8 spectra apart, and the beamformer must buffer that skew per lane
+(*Penola-DSC interface, Spectra and rotation*). For example, after a step on
+lane 2 alone, lane 2's next rotated spectrum arrives several frames after
+the other lanes' spectra of the same index. The bench's ``one_lane_step``
+run measured a skew of 4 spectra (s03). The bound assumes the same
+filterbank latency on every lane, and any difference between lanes adds to
+it. Both revisions pair lanes the same way.
 
 Scan test
 ---------
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 holds the whole ``pclk``
-domain, so no chain crosses between the clocks. ``make check-scan-shift``
-prints each chain's length. In shift, ``scan_en`` and ``test_mode`` are held
-at 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset
-synchronizers, so ``rst_n`` and ``presetn`` act directly. No SRAM is enabled
-while ``scan_en`` is 1.
+domain, so no chain crosses between the clocks. In shift, ``scan_en`` and
+``test_mode`` are held at 1 and both clocks run at 25 MHz. ``test_mode``
+bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
+directly. No SRAM is enabled while ``scan_en`` is 1.
+
+The scan shift simulation of s03's netlist (``make check-scan-shift``)
+shifted 64 bits through every chain:
+
+=========  =========================  ======================
+Chains     Registers per chain (s03)  Revision B
+=========  =========================  ======================
+0 to 14    1,075 to 1,078             *B: after its sign-off*
+15         91                         *B: after its sign-off*
+=========  =========================  ======================
+
+A full load of the longest chain takes 1,078 cycles, 43.1 us at 25 MHz.
+Revision B adds about 300 scan flops per lane to chains 0 to 14
+(*Penola-DSC specification, Area of revision B*).
 
 Capture cycles can still write the sine tables, so all eight tables must be
 loaded again after a scan test, before rotation is enabled. A table can be
 read or written only while its lane's rotation is idle (*Penola-DSC
 interface, Registers*).
+
+Not checked yet
+---------------
+
+The views have not been placed in a chip floorplan with routing to the
+pins, the chip has not been timed flat against the models, and the GDS has
+not been compared with the LEF.
