@@ -83,3 +83,13 @@ reason = "revision B is absorbed in revision A's outline with the same pins, so 
 [[goal]]
 figure = "utilisation_pct"
 max = 65.0
+
+# Hand-off views committed under views/b, held to those that make handoff-b has just built from the
+# routed layout
+[[rebuilt]]
+committed = "views/b/*.lef"
+built = "build/penola_dsc_b/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/b/*.lib"
+built = "build/penola_dsc_b/handoff/*.lib"
