@@ -264,6 +264,17 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.271
      - 63.5%
+   * - s05 sign-off of r07 (revision B)
+     - 68b6b50 (patch), c6032f5
+     - 5,233.9 x 1,164.2
+     - full sign-off, FAIL (electrical)
+     - +0.668
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 2.271
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -280,4 +291,6 @@ Records:
 - ``r06_scan_enable_after_routing.rst``: scan-enable slew after routing, with the new clock tree
 - ``r07_revision_b_layout.rst``: revision B in revision A's outline
 - ``s04_revision_a_new_tree.rst``: sign-off of revision A with the new clock tree
+- ``s05_revision_b_first_signoff.rst``: first whole sign-off of revision B, and the slew bound of the route stage
+- ``r08_reset_release.rst``: recovery and removal of the core reset's release in both revisions
 - ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
