@@ -71,3 +71,13 @@ reason = "the response is held unchanged while the acknowledge is up, and the AP
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are word addressed and the byte offset apb_addr[1:0] is ignored"
+
+# Hand-off views committed under views/a, held to those that make handoff has just built from the
+# routed layout
+[[rebuilt]]
+committed = "views/a/*.lef"
+built = "build/penola_dsc/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/a/*.lib"
+built = "build/penola_dsc/handoff/*.lib"
