@@ -220,18 +220,18 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 +    it.tag = 1'b0;
 +    it.offset = '0;
 +    it.deferred = 1'b0;
-     return it;
-   endfunction
- 
--  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [1:0] sat);
++    return it;
++  endfunction
++
 +  // Replays carry the tag and offset of the frame that follows them
 +  function automatic item_t stamp(item_t it, model_t r, bit deferred);
 +    it.tag = r.tag;
 +    it.offset = r.offset;
 +    it.deferred = deferred;
-+    return it;
-+  endfunction
-+
+     return it;
+   endfunction
+ 
+-  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [1:0] sat);
 +  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [3:0] sat);
      int a;
      a = n_alt[n];
@@ -652,7 +652,15 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      rd_check(lane_addr(0, O_TABLE + 12'h014));
      rd_check(16'h0004);
      wait_clk(1200);
-@@ -2830,6 +2974,46 @@
+@@ -2793,6 +2937,7 @@
+   task automatic test_saturation();
+     real d0 [LANES];
+     real r0 [LANES];
++    int  other;
+     // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
+     // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
+     skew_check = 1'b0;
+@@ -2830,6 +2975,76 @@
        rd_check(lane_addr(n, O_ACTIVE));
      end
      quiet_check();
@@ -696,10 +704,40 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 +      wr32(lane_addr(n, O_STATUS), 32'h0000_00C0);
 +      rd_check(lane_addr(n, O_STATUS));
 +    end
++
++    // Every lane past 512.0 by the rate alone. With ACCEL at 0 and a quarter-sample rate, the 32 fraction
++    // bits below the read stay 0, so M above 512.0 (first 512.25, three indices after the switch) shows
++    // only in the bits that the read keeps.
++    valid_mode = 1;
++    for (int n = 0; n < lanes_n; n++) begin
++      set_lane(n, 511.5, 0.25);
++      set_second(n, 32'h0, 32'h0);
++    end
++    epoch_request(0, 0);
++
++    // Lane 0 at every index, and one other lane in turn. The bench gives a status bit 300 cycles to
++    // appear, more than one frame, so lane 0's bit 1 is cleared only every third index and the other
++    // lanes' on each visit, to leave every clear a later read that must see the bit again.
++    for (int i = 0; i < 16; i++) begin
++      wait_index(0, last_switch + i + 1);
++      other = 1 + i % (lanes_n - 1);
++      rd_check(lane_addr(0, O_ACTIVE));
++      rd_check(lane_addr(0, O_STATUS));
++      rd_check(lane_addr(other, O_ACTIVE));
++      rd_check(lane_addr(other, O_STATUS));
++      wr32(lane_addr(other, O_STATUS), 32'h0000_0002);
++      if (i % 3 == 2)
++        wr32(lane_addr(0, O_STATUS), 32'h0000_0002);
++    end
++    drain();
++    quiet_check();
++    for (int n = 0; n < lanes_n; n++)
++      require(d_prev[n] == 512 && $signed({{2{mdl[n].model[65]}}, mdl[n].model}) > READ_MAX,
++              $sformatf("lane %0d held at 512 with M above it", n));
    endtask
  
    // Epochs in the last cycles of an input frame at integer delay 512
-@@ -2886,6 +3070,8 @@
+@@ -2886,6 +3101,8 @@
      rd_check(16'h0004);
      rd_check(16'h000C);
      rd_check(lane_addr(1, O_SHD));
@@ -708,7 +746,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
      // spectra with an empty slope queue are dropped and counted
      fb_inject[5] = 2;
-@@ -2900,7 +3086,7 @@
+@@ -2900,7 +3117,7 @@
      wr32(lane_addr(5, O_STATUS), 32'h0000_0008);
      rd_check(lane_addr(5, O_STATUS));
  
@@ -717,7 +755,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_CONTROL), 32'hFFFF_FFFE);
        rd_check(lane_addr(n, O_CONTROL));
-@@ -2994,11 +3180,26 @@
+@@ -2994,11 +3211,26 @@
    task automatic test_long_count();
      bring_up();
      valid_mode = 1;
