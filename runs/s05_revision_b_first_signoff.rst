@@ -75,3 +75,13 @@ is new: ``|delay_high_sum[30:0]`` stuck at 0 in lane 0's test of a new model
 delay above 512.0, which no run exercised on lane 0 through the recursion
 with a zero low half. Survivor 95 (``decided`` stuck at 0 in the scheduler's
 ``~decided``) is drawn from A's scheduler at a new place in the text.
+
+B's saturation run now steps every lane's model delay from 511.5 over 512.0
+by +0.25 a frame with a zero low half and reads ACTIVE_DELAY and STATUS at
+each index (commit 5651687). With mutant 30 put on lane 0 alone in a scratch
+copy, the old bench passed and the new one failed (``read of 1018 returned
+00000001, expected 03``). Mutant 95 can show at no port: ``decided`` is
+cleared by the commit at cycle 224 of the slot before every normal frame and
+set again only at cycle 66, so it is 0 at every cycle 64 of such a slot. That
+argument comes from reading the RTL against the specification's slot rules,
+and it is not a proof by a tool.
