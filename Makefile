@@ -45,7 +45,9 @@ power-sources: gds
 # Whole sign-off of both routed revisions, each followed by the own checks that it does not make.
 # Revision B's grid is held to A's, so the feed points of A's drop analysis serve both.
 .PHONY: signoff
-signoff: gds gds-b power-sources handoff handoff-b
+signoff: gds gds-b power-sources
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-b
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
