@@ -293,4 +293,5 @@ Records:
 - ``s04_revision_a_new_tree.rst``: sign-off of revision A with the new clock tree
 - ``s05_revision_b_first_signoff.rst``: first whole sign-off of revision B, and the slew bound of the route stage
 - ``r08_reset_release.rst``: recovery and removal of the core reset's release in both revisions
+- ``s06_extra_drc_rules.rst``: the kit's extra DRC rules on revision A's layout r04
 - ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
