@@ -58,3 +58,11 @@ signoff: gds gds-b power-sources
 # Small layout picture for the README, from the flow's picture of the routed design
 doc/layout.png: $(FLOW_BUILD)/layout.png
 	convert $< -resize 1200x -colors 64 $@
+
+# The kit's extra DRC rules, which the sign-off configuration leaves out, on a copy of revision A's
+# routed layout. Outside CI and make signoff: it runs for about two hours on one core.
+.PHONY: extra-drc
+extra-drc: gds
+	mkdir -p build/extra_drc_a
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.def build/extra_drc_a/
+	signoff run signoff/penola_dsc_extra_drc.toml --only drc --out build/signoff_extra_drc_a

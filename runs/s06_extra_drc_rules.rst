@@ -6,7 +6,8 @@ does above 10,000 cells, because they run on one core and take hours on a
 core of this size. We ran them on their own with a configuration of their own,
 ``signoff/penola_dsc_extra_drc.toml`` (the locked limits, ``decks.extra_rules
 = true``), ``--only drc`` and an output folder of its own, on a copy of the
-routed layout so that flow runs could go on meanwhile.
+routed layout so that flow runs could go on meanwhile (``make extra-drc``
+makes the copy and runs it).
 
 The first run took the GDS and DEF of r04, the layout that s03 signed off
 (commit 24cbef6 for the configuration). It ended in 7,253 s with no marker:
