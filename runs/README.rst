@@ -275,6 +275,28 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.271
      - 63.5%
+   * - s07 release sign-off, revision A
+     - f511495 and later
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.771
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.043
+     - 59.7%
+   * - s07 release sign-off, revision B
+     - 5651687 (patch), f511495 and later
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.668
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 2.271
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -294,4 +316,5 @@ Records:
 - ``s05_revision_b_first_signoff.rst``: first whole sign-off of revision B, and the slew bound of the route stage
 - ``r08_reset_release.rst``: recovery and removal of the core reset's release in both revisions
 - ``s06_extra_drc_rules.rst``: the kit's extra DRC rules on revision A's layout r04
+- ``s07_release_runs.rst``: release sign-off of both revisions
 - ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
