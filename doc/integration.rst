@@ -11,19 +11,21 @@ ports is specified in *Penola-DSC interface*, and how it was laid out in
 
 The block comes in two revisions with the same outline, pins, macros and
 grid, so the top can take either without a change to its floorplan or
-supply. Revision A is signed off in run s03. Revision B, the final RTL drop,
-adds the second-order delay model and is signed off in a run of its own.
+supply. Revision A is delivered with the clock tree of r05 and the repairs
+after routing of r06 and s05. Revision B, the final RTL drop, adds the
+second-order delay model and is laid out in A's outline (r07). Each
+revision's final layout was run through the release sign-off (``signoff run
+--release``) with its own configuration, run s07 in ``runs/``, called the A
+release and the B release below. Both gave ``SIGNOFF PASS``, with 31 checks passed in the
+A release and 32 in the B release, whose configuration also holds B's
+ports, pins and outline to A's.
 
-Figures marked s03 come from that sign-off run on revision A's routed
-database. Figures marked *hand-off* come from ``make handoff`` and
-``make handoff-compare`` on a copy of the same database (s03's DEF, ODB, GDS
-and netlist, unchanged). Note that the clock tree of revision A may still
-be rebuilt, since a new clock structure is being evaluated, and that the
-flow now builds revision A with it. That layout has not been signed off, so
-every clock and port timing figure below is s03's. Once it is, ``make
-handoff`` on it writes the new figures into the views, and these notes must
-follow. Figures of revision B are placeholders, marked *B: after its
-sign-off*, until B's sign-off run exists.
+Every figure names its source. *A release* and *B release* are those two
+runs. *Hand-off A* and *hand-off B* are ``make handoff`` and ``make
+handoff-compare`` on copies of the same final databases. The scan chains
+come from the project's own floorplan check (``make check-floorplan``,
+``make check-floorplan-b``) and scan shift simulation (``make
+check-scan-shift``, ``make check-scan-shift-b``) of the same builds.
 
 Revisions
 ---------
@@ -31,8 +33,9 @@ Revisions
 Both revisions are built by the same flow scripts in the same outline. The
 flow places macros and pins by name and bus index, and revision B's sign-off
 configuration holds its ports, pins, pin order and outline to revision A's
-routed DEF. The project's own check holds every macro's name, position and
-orientation and every power-grid shape identical between the two.
+routed DEF. The project's own check (``make check-same-layout``) holds every
+macro's name, position and orientation and every power-grid shape identical
+between the two, and passes on the final layouts.
 
 The same in both:
 
@@ -40,7 +43,7 @@ The same in both:
 * macro placement (`Outline and macros`_)
 * supply pins and the TopMetal2 strap pattern that the drop analysis
   assumes (`Power`_)
-* clocks, port budgets and reset lengths (`Clocks and resets`_)
+* clock ports, port budgets and reset lengths (`Clocks and resets`_)
 * 16 scan chains, with chain 15 holding the ``pclk`` domain
 * the pairing of rotated spectra across lanes
 
@@ -55,36 +58,40 @@ What differs:
    * - Delay model
      - delay and rate
      - adds the delay acceleration and the phase offset
-   * - ACCEL (0x00C) and PHASE_OFFSET (0x010) in every lane's block
+   * - ACCEL (0x00C) and PHASE_OFFSET (0x010) in every lane's registers
      - read 0, writes ignored
      - read and write, as *Penola-DSC interface, Registers* gives
    * - ID register, revision field
      - 0x0A
      - 0x0B
-   * - Synthesized cells
-     - 104,437 (s03)
-     - *B: after its sign-off*
-   * - Placed cells
-     - 126,556 (s03)
-     - *B: after its sign-off*
-   * - Utilization
-     - 59.9% (s03)
-     - *B: after its sign-off* (the specification's limit is 65%)
-   * - Power on the bench's workload
-     - 165.1 mW (s03)
-     - *B: after its sign-off*
-   * - Static drop, VDD and VSS
-     - 0.128% and 0.100% (s03)
-     - *B: after its sign-off*
-   * - Clock insertion delay
-     - `Clocks and resets`_ (s03)
-     - *B: after its sign-off*
-   * - Timing-model figures
-     - `Port timing`_ (hand-off)
-     - *B: after its sign-off*
-   * - Scan chain lengths
-     - `Scan test`_ (s03)
-     - *B: after its sign-off*
+   * - Synthesized cells (A release, B release)
+     - 104,437
+     - 110,112
+   * - Registers on ``clk`` and ``pclk`` (floorplan check)
+     - 16,152 and 91
+     - 18,328 and 91
+   * - Placed cells (A release, B release)
+     - 126,493
+     - 136,427
+   * - Utilization (A release, B release)
+     - 59.74%
+     - 63.48% (the specification's limit is 65%)
+   * - Power on the bench's workload (A release, B release)
+     - 163.2 mW
+     - 156.4 mW
+   * - Static drop, VDD and VSS (A release, B release)
+     - 0.095% and 0.114%
+     - 0.121% and 0.132%
+   * - Mean ``clk`` insertion, slow, typical and fast (A release, B release)
+     - 1.700, 1.082 and 0.731 ns
+     - 1.788, 1.143 and 0.771 ns
+   * - ``-max`` input delay of ``sample_*`` in the slow functional SDC
+       (hand-off A, hand-off B)
+     - 4.8852 ns
+     - 4.9777 ns (`Port timing`_)
+   * - Scan chains 0 to 14 (floorplan check)
+     - 1,075 to 1,078 registers
+     - 1,221 to 1,223 registers
 
 Software written for revision B runs on revision A with no acceleration and
 no offset, because A's ACCEL and PHASE_OFFSET read as zero.
@@ -102,18 +109,20 @@ analysis all assume that orientation.
    * - Item
      - Value
    * - Die
-     - 5,254.08 x 1,186.92 um (s03)
+     - 5,254.08 x 1,186.92 um (A release, B release)
    * - Core
-     - 5,233.92 x 1,164.24 um, from (10.08, 11.34) to (5,244.00, 1,175.58) um (s03)
+     - 5,233.92 x 1,164.24 um, from (10.08, 11.34) to (5,244.00, 1,175.58) um
+       (A release, B release)
    * - Lane column
      - 654.24 um, lane 0 at the west end
    * - Utilization
-     - 59.9% (s03)
+     - 59.74% in A (A release), 63.48% in B (B release)
 
 The SRAMs stand in three rows. Each sine table is at the south edge of its
 own column. The delay buffers are wider than a column, so they alternate
 between two rows near the north edge, and the first and last are pulled in
-to the core's edges. The origins below are those of s03's DEF.
+to the core's edges. The origins below are those of both revisions' final
+DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +161,8 @@ east, along the east and west edges from south to north.
 Lane ``n`` owns bits ``[16n+15:16n]`` of the 16-bit buses, ``[32n+31:32n]``
 of the 32-bit buses and bit ``n`` of the one-bit buses, and its pins stay in
 its own column, so the wires to the neighbours run straight. The counts and
-positions below are those of the hand-off pin order.
+positions below are those of the hand-off pin order, which is the same file
+for both revisions.
 
 =====  ======  =============================================  ====  ==============================================
 Edge   Layer   Ports                                          Pins  Order
@@ -194,30 +204,40 @@ must therefore place the block with its south edge at the start of a 100 um
 period of its TopMetal2 pattern. With another offset or orientation the feed
 points move, and the block's drop analysis must be run again with them.
 
+The feed points, one at each crossing in the middle of the strap (VDD at
+x = 61.48 um, for example), are listed in ``signoff/penola_dsc.power.toml``,
+which both revisions' sign-off configurations include.
+``signoff/power_sources.py`` writes that list from the routed DEF, and run
+on either revision's final DEF it gives the committed list unchanged.
+
 The specification's limit is a static drop of 3% of the supply on each rail,
 which is 36 mV at 1.2 V, and the drop of the chip's grid adds to the
 block's. The analysis treats every crossing as an ideal source at the full
 supply, so the block's figure covers its own grid from the TopMetal2
 crossings down to the cells, and the chip's grid must hold the crossings
-within the rest.
+within the rest. The grid is the same in both revisions, so the chip's share
+is set by the larger drop of the two.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (s03)
+     - Revision A (A release)
+     - Revision B (B release)
      - Left to the chip's grid
    * - VDD
-     - 1.54 mV, 0.128%
-     - 34.5 mV, 2.87%
+     - 1.14 mV, 0.095%
+     - 1.45 mV, 0.121%
+     - 34.5 mV, 2.88%
    * - VSS
-     - 1.20 mV, 0.100%
-     - 34.8 mV, 2.90%
+     - 1.36 mV, 0.114%
+     - 1.59 mV, 0.132%
+     - 34.4 mV, 2.87%
 
-The drop was computed at the bench workload's power of 165.1 mW (s03).
-Revision B's drop is *B: after its sign-off*. Its grid is identical but it
-holds more logic, so the chip's share must be set from the larger of the
-two revisions' figures.
+Each drop was computed from the power of its own bench workload at the
+typical corner, 163.2 mW in A and 156.4 mW in B (A release, B release).
+The two benches' workloads differ, so the two powers do not compare like for
+like (s05).
 
 Clocks and resets
 -----------------
@@ -231,44 +251,115 @@ registers, so the top must balance its own tree to the block's insertion
 delay at every corner. The table gives the arrival at the block's
 registers, midway between early and late with the 5% derates, from the edge
 at the input of the ``sg13g2_buf_4`` that the SDC puts on each clock port.
-That driver adds 0.074 to 0.082 ns at the slow corner, 0.048 to 0.053 ns at
-the typical and 0.032 to 0.035 ns at the fast one (s03). These are s03's
-figures, and they change if the clock tree of revision A is rebuilt.
+That driver adds 0.047 to 0.057 ns at the slow corner, 0.031 to 0.037 ns at
+the typical and 0.021 to 0.026 ns at the fast one, on either clock in either
+revision (timing reports of the A release and B release).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Revision
      - Registers
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, mean
+     - A
      - 16,152
-     - 3.084
-     - 1.938
-     - 1.312
+     - 1.700
+     - 1.082
+     - 0.731
    * - ``clk``, range
+     - A
      -
-     - 2.979 to 3.239
-     - 1.870 to 2.043
-     - 1.267 to 1.391
+     - 1.619 to 1.866
+     - 1.029 to 1.171
+     - 0.682 to 0.806
+   * - ``clk``, mean
+     - B
+     - 18,328
+     - 1.788
+     - 1.143
+     - 0.771
+   * - ``clk``, range
+     - B
+     -
+     - 1.688 to 1.933
+     - 1.075 to 1.227
+     - 0.721 to 0.846
    * - ``pclk``, mean
+     - A
      - 91
-     - 2.206
-     - 1.415
-     - 0.988
+     - 1.258
+     - 0.808
+     - 0.557
    * - ``pclk``, range
+     - A
      -
-     - 2.180 to 2.232
-     - 1.397 to 1.435
-     - 0.974 to 1.004
+     - 1.249 to 1.272
+     - 0.797 to 0.829
+     - 0.545 to 0.582
+   * - ``pclk``, mean
+     - B
+     - 91
+     - 1.379
+     - 0.890
+     - 0.615
+   * - ``pclk``, range
+     - B
+     -
+     - 1.352 to 1.409
+     - 0.866 to 0.917
+     - 0.596 to 0.636
 
-The mean ``clk`` insertion moves by 1.77 ns between the slow and fast
-corners (s03). The top's tree to its registers that talk to the block must
-track that, or the mismatch at the other corner comes out of the port
-budgets. Revision B's insertion
-delay is *B: after its sign-off*.
+The means are the release runs' ``clock_arrival`` figures, and the ranges
+come from their timing reports. The mean ``clk`` insertion moves by 0.97 ns
+between the slow and fast corners in A and by 1.02 ns in B. The top's tree
+to its registers that talk to the block must track that, or the mismatch at
+the other corner comes out of the port budgets. Revision B's ``clk`` arrives
+0.088 ns later than A's at the slow corner and 0.040 ns later at the fast
+one, and its ``pclk`` 0.12 ns later at the slow corner. A top balanced to
+one revision loses that difference from the port budgets of the other, so
+it must be balanced to the revision that it holds.
+
+Registers on port paths sit close to the mean. There are 998 on ``clk``
+and 85 on ``pclk`` in both revisions, and in functional mode the largest
+distance of such a register from the mean arrival is (A release,
+B release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - A
+     - 0.087
+     - 0.048
+     - 0.046
+   * - ``clk``
+     - B
+     - 0.097
+     - 0.071
+     - 0.061
+   * - ``pclk``
+     - A
+     - 0.014
+     - 0.022
+     - 0.025
+   * - ``pclk``
+     - B
+     - 0.030
+     - 0.027
+     - 0.021
+
+Sign-off bounds this spread at 0.5 ns on ``clk`` and 0.6 ns on ``pclk``. In
+scan shift every register is on a port path through its chain, and the
+largest distance is 0.165 ns in A and 0.144 ns in B, against 1.2 ns.
 
 The functional period of ``clk`` is 7.8125 ns and that of ``pclk`` 20 ns.
 In scan shift both run at 40 ns.
@@ -312,12 +403,15 @@ its port, one file for each mode and corner. The project's own constraints
 count from the clock arrival at the register nearest the mean, found at run
 time. The hand-off SDC adds that register's late arrival to each input's
 ``-max`` delay and its early arrival to each ``-min`` delay, and subtracts
-them from the output delays. At the slow corner in s03 that register is
-``lane[4].lane_unit.delay.reader.entry2[56]`` for ``clk``, at 2.930 ns early
-and 3.238 ns late, so the 3.1 ns sample budget becomes
-``set_input_delay -clock clk -max 6.3385``. Read back alone on the
-hand-off netlist and SPEF, every hand-off SDC gives the same slack at every
-port as the project's constraints (`Views`_).
+them from the output delays. At the slow corner of revision A that register
+is ``lane[1].lane_unit.table_lookup.sine[8]`` for ``clk``, at 1.615 ns early
+and 1.785 ns late, so the 3.1 ns sample budget becomes
+``set_input_delay -clock clk -max 4.8852`` (hand-off A). In revision B it is
+``lane[3].lane_unit.delay.model.rate_low[19]``, at 1.699 and 1.878 ns, which
+gives ``-max 4.9777`` (hand-off B). The two revisions' SDCs therefore differ,
+and the top must take those of the revision that it holds. Read back alone
+on the hand-off netlist and SPEF, every hand-off SDC gives the same slack at
+every port as the project's constraints (`Views`_).
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,44 +419,69 @@ Timing models against the block
 Each corner's model was timed in the block's place, in a top that holds only
 the block, under that corner's hand-off functional SDC less the SRAMs'
 multicycle paths, whose pins are inside the model
-(``make handoff-compare``). Each port's worst slack was then compared with
-that of the block's own netlist and hand-off SPEF under the project's
-constraints. That reference reproduces s03: its worst slacks equal s03's
-recorded figures in both modes at all three corners, for example +0.752672 ns
-of setup at the slow corner and +0.057920 ns of hold at the fast one. s03's
-own per-port reports were overwritten by a later sign-off run before this
-comparison, so the reproduction stands in for them.
+(``make handoff-compare``, and with ``FLOW_BUILD=build/penola_dsc_b`` for
+revision B). Each port's worst slack was then compared with that of the
+block's own netlist and hand-off SPEF under the project's constraints. That
+reference reproduces the release runs: its worst setup and hold slacks equal
+those of the A release and the B release in both modes at all three corners,
+for example +0.771229 ns of setup at the slow corner and +0.036484 ns of hold
+at the fast one in A, and +0.667728 ns and +0.044467 ns in B.
 
-The table gives the worst slack over each interface, for the block and for
-the model (hand-off), and the largest difference at any one port, model
-minus block. A positive difference means the model is optimistic.
+The tables give the worst slack over each interface, for the block and for
+the model, and the largest difference at any one port, model minus block. A
+positive difference means the model is optimistic.
+
+Revision A (hand-off A):
 
 =====================  ======  ======  ===========  ======  ======  ===========
 Interface              Setup, slow corner (ns)       Hold, fast corner (ns)
 ---------------------  ---------------------------  ---------------------------
 \                      Block   Model   Largest      Block   Model   Largest
 =====================  ======  ======  ===========  ======  ======  ===========
-Samples in             1.866   1.869   +0.004       0.167   0.166   -0.002
-Spectra in             2.044   2.048   +0.004       0.110   0.108   -0.002
-Epoch strobe in        1.383   1.366   -0.017       0.323   0.332   +0.009
-APB in                 5.408   5.407   -0.013       0.092   0.089   -0.014
-Scan in                1.993   1.996   +0.003       0.058   0.056   -0.002
-Frames out             2.757   2.752   -0.007       0.214   0.216   +0.002
-Rotated spectra out    0.874   0.868   -0.014       0.180   0.182   +0.003
-APB out                6.069   6.061   -0.008       0.421   0.422   +0.002
-Scan out               1.951   1.945   -0.006       0.258   0.259   +0.002
+Samples in             2.672   2.673   -0.005       0.091   0.090   -0.002
+Spectra in             2.532   2.532   -0.005       0.094   0.093   +0.003
+Epoch strobe in        1.629   1.600   -0.030       0.310   0.327   +0.016
+APB in                 6.281   6.276   -0.033       0.124   0.122   -0.016
+Scan in                2.300   2.301   +0.001       0.108   0.107   -0.001
+Frames out             2.798   2.795   -0.005       0.227   0.228   +0.002
+Rotated spectra out    0.771   0.768   -0.006       0.158   0.159   +0.002
+APB out                6.673   6.672   -0.003       0.411   0.412   +0.002
+Scan out               2.099   2.096   -0.005       0.214   0.216   +0.002
 =====================  ======  ======  ===========  ======  ======  ===========
 
-Over all ports, both checks and all three corners, the models lie within
-34 ps of the block (APB input hold at the slow corner, pessimistic), and
-are at most 15 ps optimistic (``epoch`` hold at the slow corner).
+Revision B (hand-off B):
+
+=====================  ======  ======  ===========  ======  ======  ===========
+Interface              Setup, slow corner (ns)       Hold, fast corner (ns)
+---------------------  ---------------------------  ---------------------------
+\                      Block   Model   Largest      Block   Model   Largest
+=====================  ======  ======  ===========  ======  ======  ===========
+Samples in             2.792   2.793   -0.002       0.079   0.078   -0.002
+Spectra in             2.138   2.138   +0.002       0.077   0.076   -0.001
+Epoch strobe in        1.831   1.811   -0.020       0.280   0.290   +0.010
+APB in                 5.752   5.752   -0.016       0.118   0.117   +0.010
+Scan in                2.343   2.344   +0.002       0.071   0.070   -0.001
+Frames out             2.714   2.710   -0.005       0.235   0.236   +0.002
+Rotated spectra out    0.668   0.665   -0.007       0.241   0.243   +0.002
+APB out                5.863   5.861   -0.004       0.498   0.500   +0.001
+Scan out               1.981   1.978   -0.006       0.240   0.241   +0.002
+=====================  ======  ======  ===========  ======  ======  ===========
+
+Over all ports, both checks and all three corners, revision A's models lie
+within 39 ps of the block (APB input hold at the slow corner, pessimistic)
+and are at most 29 ps optimistic (``epoch`` hold at the slow corner).
+Revision B's lie within 20 ps (``epoch`` setup at the slow corner,
+pessimistic) and are at most 16 ps optimistic (``epoch`` hold at the slow
+corner).
 
 Note that the models' clock-to-output arcs carry no on-chip variation,
 while their setup and hold arcs do. The chip must apply its own 5% derate
 on cell delays to the block's model as to any cell, as the comparison does.
-Timed without it, the models read 0.23 to 0.28 ns more slack at every
-output, for setup and hold alike, at the slow corner, 0.14 to 0.18 ns at
-the typical and 0.09 to 0.12 ns at the fast one (hand-off).
+Timed without it on s03's layout, which had the earlier clock tree (3.08 ns
+of ``clk`` insertion at the slow corner), the models read 0.23 to 0.28 ns
+more slack at every output, for setup and hold alike, at the slow corner,
+0.14 to 0.18 ns at the typical and 0.09 to 0.12 ns at the fast one. That
+reading was not repeated on the final layouts.
 
 Parasitics of each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,16 +495,16 @@ has 10 to 20% more capacitance, depending on layer and spacing, and 17%
 more resistance on Metal2 to Metal5, and the minimum set as much less.
 Sign-off times the slow corner at maximum RC and the fast corner at minimum
 by extracting once with the nominal rules and scaling every capacitance by
-1.12 and 0.88, with resistance left nominal. We read this from s03's
+1.12 and 0.88, with resistance left nominal. We read this from sign-off's
 parasitics, whose three SPEFs differ only in the ``*C_UNIT`` line (1.12, 1
-and 0.88 pF). The cuts take their resistance from the technology LEF.
+and 0.88 pF in the A release). The cuts take their resistance from the
+technology LEF.
 
 ``make handoff`` does the same: one extraction of the routed DEF with
 OpenROAD's extractor and the nominal rules, and the corner's scale in the
-unit line of each SPEF. Each timing model reads its own corner's SPEF. On
-s03's DEF the hand-off's nominal extraction and its slow SPEF were compared
-with s03's typical and slow SPEFs with ``diff``, and differ only in their
-date lines.
+unit line of each SPEF. Each timing model reads its own corner's SPEF. The
+three hand-off SPEFs of each revision were compared with those of its
+release run with ``diff``, and differ only in their date lines.
 
 Views
 -----
@@ -433,39 +552,42 @@ variables and sourced files resolved. It needs nothing beyond the netlist.
 hand-off netlist and SPEF of its corner. The step fails on any warning or
 error, such as an object that matches nothing, and on any port whose worst
 setup or hold slack differs by more than 0.5 ps from that under the
-project's own constraints. On s03's layout all six read back with no warning
-and no slack difference (hand-off). The step was seen to fail on an SDC
-with a misspelt port, which the timer reported as not found, and on one
-whose sample budget was 0.34 ns short, where 136 port slacks differed.
+project's own constraints. On the final layouts all six SDCs of revision A
+read back with no slack difference, and those of revision B within 0.1 ps
+(hand-off A, hand-off B). The step was seen to fail on an SDC with a
+misspelt port, which the timer reported as not found, and on one whose
+sample budget was 0.34 ns short, where 136 port slacks differed.
 
 ``make handoff-compare`` times each model in the block's place against the
 block's own netlist and parasitics (`Timing models against the block`_). It
 is not part of ``make handoff``.
 
 The LEF abstract and the three timing models of revision A are committed in
-``views/a/``, and revision B's go to ``views/b/`` (``make views``,
+``views/a/``, and revision B's in ``views/b/`` (``make views``,
 ``make views-b``). Each file's first line says that ``make handoff``
-generates it. Sign-off's ``rebuilt`` check holds the committed files to
-those in ``build/penola_dsc/handoff/``, so ``make handoff`` must run
-before sign-off, and ``make views`` after any change to the layout.
+generates it. Sign-off's ``rebuilt`` check holds each revision's committed
+files to those in its own ``handoff/`` folder, and it passed in both release
+runs. ``make handoff`` must therefore run before sign-off, and ``make
+views`` after any change to the layout.
 
 Rotated spectra across lanes
 ----------------------------
 
 Every lane's rotated spectra leave through one register stage at the east
-edge, exactly 7 cycles after their input beats, on every lane (bench, s03).
-The beamformer pairs lanes by count, not by arrival. The ``m``-th rotated
-spectrum of each lane after ``rst_n`` belongs to frame index ``m + 2``, as
-long as no spectrum is dropped for want of a slope. A lane that has taken a
-delay step spends slots on replays, whose spectra leave no output, and lags
-the other lanes until the spare slots have caught it up. Lanes can therefore
-be up to 8 spectra apart, and the beamformer must buffer that skew per lane
-(*Penola-DSC interface, Spectra and rotation*). For example, after a step on
-lane 2 alone, lane 2's next rotated spectrum arrives several frames after
-the other lanes' spectra of the same index. The bench's ``one_lane_step``
-run measured a skew of 4 spectra (s03). The bound assumes the same
-filterbank latency on every lane, and any difference between lanes adds to
-it. Both revisions pair lanes the same way.
+edge, exactly 7 cycles after their input beats, on every lane, in both
+revisions (bench, A release and B release). The beamformer pairs lanes by
+count, not by arrival. The ``m``-th rotated spectrum of each lane after
+``rst_n`` belongs to frame index ``m + 2``, as long as no spectrum is
+dropped for want of a slope. A lane that has taken a delay step spends slots
+on replays, whose spectra leave no output, and lags the other lanes until
+the spare slots have caught it up. Lanes can therefore be up to 8 spectra
+apart, and the beamformer must buffer that skew per lane (*Penola-DSC
+interface, Spectra and rotation*). For example, after a step on lane 2
+alone, lane 2's next rotated spectrum arrives several frames after the other
+lanes' spectra of the same index. The bench's ``one_lane_step`` run measured
+a skew of 4 spectra in both revisions (A release, B release). The bound
+assumes the same filterbank latency on every lane, and any difference
+between lanes adds to it. Both revisions pair lanes the same way.
 
 Scan test
 ---------
@@ -477,19 +599,20 @@ domain, so no chain crosses between the clocks. In shift, ``scan_en`` and
 bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` act
 directly. No SRAM is enabled while ``scan_en`` is 1.
 
-The scan shift simulation of s03's netlist (``make check-scan-shift``)
-shifted 64 bits through every chain:
+The scan shift simulation of both final netlists shifted 64 bits through
+every chain, each in exactly as many cycles as the chain has registers, and
+no SRAM was enabled while shifting:
 
-=========  =========================  ======================
-Chains     Registers per chain (s03)  Revision B
-=========  =========================  ======================
-0 to 14    1,075 to 1,078             *B: after its sign-off*
-15         91                         *B: after its sign-off*
-=========  =========================  ======================
+=========  ================================  ================================
+Chains     Registers per chain, revision A   Registers per chain, revision B
+=========  ================================  ================================
+0 to 14    1,075 to 1,078                    1,221 to 1,223
+15         91                                91
+=========  ================================  ================================
 
-A full load of the longest chain takes 1,078 cycles, 43.1 us at 25 MHz.
-Revision B adds about 300 scan flops per lane to chains 0 to 14
-(*Penola-DSC specification, Area of revision B*).
+A full load of the longest chain takes 1,078 cycles in A (43.1 us at
+25 MHz) and 1,223 cycles in B (48.9 us). Revision B's 2,176 added ``clk``
+registers lengthen each of chains 0 to 14 by about 145.
 
 Capture cycles can still write the sine tables, so all eight tables must be
 loaded again after a scan test, before rotation is enabled. A table can be
@@ -501,4 +624,5 @@ Not checked yet
 
 The views have not been placed in a chip floorplan with routing to the
 pins, the chip has not been timed flat against the models, and the GDS has
-not been compared with the LEF.
+not been compared with the LEF. The release runs leave out the kit's extra
+DRC rules, as a release does above 10,000 cells, and the density rules.
