@@ -221,3 +221,12 @@ workload's clock power is not measured for it. The trunks were judged at
 global route only. Every stage of the default build reads the set-up, so all
 of them are redone, and the hand-off views and the figures taken from them
 must be written again from that build.
+
+Later sign-off
+--------------
+
+The whole sign-off of the adopted tree came later, with r06's repairs after
+routing (s04, and the release run s07 on the same layout). On the workload
+the clock took 28.0 mW of 163.2 mW, against 29.7 mW of 165.1 mW in s03, and
+the tree kept 1.70 ns of insertion at the slow corner, 0.73 ns at the fast
+one and 0.247 ns of skew.
