@@ -67,3 +67,10 @@ of the period), 0.03 ns under s05's, still over the 10% of r08. Eight mutants
 survive in B: A's seven at new numbers and mutant 95, which s05's record
 argues can show at no port. The kit's extra DRC rules and the density rules
 were not run in either release run (s06).
+
+``make signoff`` from a clean checkout of commit 018ce2e then rebuilt both
+layouts (the same DEFs byte for byte), built the hand-off views of both
+revisions, and gave ``SIGNOFF PASS penola_dsc: 31 passed`` and ``SIGNOFF PASS
+penola_dsc_b: 32 passed`` with the same figures, followed by a pass of every
+own check (landing gate, equivalence, floorplan, utilization, same layout,
+scan shift, reset X and the bad inputs). The whole run took 102 minutes.

@@ -1,0 +1,111 @@
+Penola-DSC release 1.0
+======================
+
+Release 1.0 delivers Penola-DSC in two revisions with one outline, one set of
+pins, one macro placement and one power grid. Revision A has the first-order
+delay model (delay and rate). Revision B, the final RTL drop, adds the delay
+acceleration and the phase offset in the two lane registers that revision A
+reserves. The chip's top can take either without a change to its floorplan,
+supply or pin order.
+
+Release 1.0 is the design at commit 018ce2e. ``make signoff`` from a clean
+checkout of that commit rebuilt both layouts byte for byte against the ones
+that the release runs judged, rebuilt the hand-off views of both revisions
+(the committed LEF and Liberty matched), and gave ``SIGNOFF PASS`` for both
+revisions, 31 checks for A and 32 for B, with the figures of s07. Every own
+check passed after each sign-off run.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` with ``eco/revision_b/rtl.patch``
+   * - Testbench and reference model
+     - ``tb/``, ``model/``
+     - the same with ``eco/revision_b/bench.patch`` and ``model.patch``
+   * - Sign-off configuration
+     - ``signoff/penola_dsc.toml``
+     - ``signoff/penola_dsc_b.toml``
+   * - Committed views (LEF abstract, Liberty per corner)
+     - ``views/a/``
+     - ``views/b/``
+   * - Release sign-off run
+     - s07, ``SIGNOFF PASS`` with 31 checks, commit 695fdb0
+     - s07, ``SIGNOFF PASS`` with 32 checks, commit 407615d
+
+Both sign-off configurations include the same locked limits,
+``signoff/penola_dsc.limits.toml``. Revision B's also holds its ports, pins,
+pin order and outline to revision A's routed DEF (``[frozen]``) and its
+utilization to 65%.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from the checkout and the installed tools. Routed
+databases, GDS, netlists, SPEF and the per-mode SDCs are built and never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Revision A
+     - Revision B
+   * - Routed database (DEF and ODB), GDS, netlist with scan
+     - ``make gds``, ``build/penola_dsc/6_final.*``
+     - ``make gds-b``, ``build/penola_dsc_b/6_final.*``
+   * - LEF abstract, Liberty and SPEF per corner, SDC per mode and corner,
+       pin order, sign-off configuration
+     - ``make handoff``, ``build/penola_dsc/handoff/``
+     - ``make handoff-b``, ``build/penola_dsc_b/handoff/``
+   * - Committed LEF and Liberty renewed from the hand-off
+     - ``make views``
+     - ``make views-b``
+   * - Whole sign-off of both revisions and the own checks
+     - ``make signoff``
+     - ``make signoff``
+
+``doc/integration.rst`` says how each view was made and what it assumes.
+
+Not run
+-------
+
+* The kit's density rules, which apply to the filled chip. The block has
+  filler cells but no metal fill of its own.
+* The kit's extra DRC rules on the final layouts. They ran on revision A's
+  earlier layout r04 with no marker (s06). A release leaves them out above
+  10,000 cells.
+* The timing models were compared with the block's flat timing, not tried in
+  a chip's floorplan, and the corner SPEFs, which give the RC scale in their
+  unit line, were read only by the open timer.
+
+Known weaknesses
+----------------
+
+* Seven mutants survive in revision A's release run and eight in revision B's.
+  Side-by-side simulation showed that five of A's change no port and two
+  change data only while valid is low. B's extra survivor can show at no
+  port by an argument from the slot rules, not by a proof.
+* One synchronizer releases the core reset for all 16,152 (A) or 18,328 (B)
+  registers. It keeps 1.12 ns (A) and 1.05 ns (B) of recovery slack at the
+  slow corner, over the 10% of the period at which we would distribute it
+  (r08).
+* Fast-corner hold slack is small, +0.036 ns in A and +0.044 ns in B (s07), at an SRAM data input.
+* Revision B gives every spectrum its own frame's offset only while
+  successive switch indices are at least 8 frames apart (16 with margin).
+* Revision B loads a commanded delay above 512.0 unclamped, so with a
+  negative rate it leaves 512 later than revision A does (*Penola-DSC
+  interface*, Second-order model).
+* Revision B's twelve bench runs take about 35 s of simulation in Verilator
+  on this machine, close to the 40 s that the bench is given.
+* The timing models' clock-to-output arcs carry no on-chip variation derate,
+  so the top must apply its own 5% to them.
+
+Nothing stands in ``signoff/pending``.
