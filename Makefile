@@ -59,10 +59,15 @@ signoff: gds gds-b power-sources
 doc/layout.png: $(FLOW_BUILD)/layout.png
 	convert $< -resize 1200x -colors 64 $@
 
-# The kit's extra DRC rules, which the sign-off configuration leaves out, on a copy of revision A's
-# routed layout. Outside CI and make signoff: it runs for about two hours on one core.
-.PHONY: extra-drc
+# The kit's extra DRC rules, which the sign-off configuration leaves out, on a copy of each
+# revision's routed layout. Outside CI and make signoff: each runs for hours on one core.
+.PHONY: extra-drc extra-drc-b
 extra-drc: gds
 	mkdir -p build/extra_drc_a
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.def build/extra_drc_a/
-	signoff run signoff/penola_dsc_extra_drc.toml --only drc --out build/signoff_extra_drc_a
+	signoff run signoff/penola_dsc_extra_drc.toml --only drc -j 1 --out build/signoff_extra_drc_a
+
+extra-drc-b: gds-b
+	mkdir -p build/extra_drc_b
+	cp build/penola_dsc_b/6_final.gds build/penola_dsc_b/6_final.def build/extra_drc_b/
+	signoff run signoff/penola_dsc_b_extra_drc.toml --only drc -j 1 --out build/signoff_extra_drc_b
