@@ -8,9 +8,15 @@ export DESIGN FLOW_BUILD THREADS
 
 # The RTL list is design.json's, or the ordered file list beside the RTL while there is none
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; elif [ -f rtl/files.f ]; then cat rtl/files.f; fi)
-FUNC_SDC = constraints/$(DESIGN).func.sdc
-SDC_FILES = $(wildcard constraints/$(DESIGN).*.sdc)
-FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
+# A variant of the layout (FLOW_VARIANT) names its constraints and its own scripts, which then
+# join every stage's checksums.
+FLOW_VARIANT ?=
+VARIANT_FILES ?=
+SDC_NAME ?= $(DESIGN)
+FUNC_SDC = constraints/$(SDC_NAME).func.sdc
+SDC_FILES = $(wildcard constraints/$(SDC_NAME).*.sdc)
+FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl $(VARIANT_FILES)
+export FLOW_VARIANT
 LOGS = $(FLOW_BUILD)/logs
 
 # Slow-corner views that give the cell areas by unit
@@ -92,3 +98,15 @@ STAGE ?= 3_place
 .PHONY: picture
 picture:
 	DEF=$(FLOW_BUILD)/$(STAGE).def IMAGE=$(FLOW_BUILD)/$(STAGE).png $(PICTURE_RUN) flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || { tail -30 $(LOGS)/picture_$(STAGE).log; exit 1; }
+
+# Timing of a routed database under other constraints, such as a speed grade's:
+# make retime RETIME_DB=build/penola_dsc_b/6_final.odb RETIME_SDC=constraints/penola_dsc_b146.func.sdc
+RETIME_DB ?= $(FLOW_BUILD)/6_final.odb
+RETIME_SPEF ?= $(basename $(RETIME_DB)).spef
+RETIME_SDC ?= $(FUNC_SDC)
+RETIME_REPORT ?= $(basename $(RETIME_DB)).retime.rpt
+.PHONY: retime
+retime:
+	RETIME_DB=$(RETIME_DB) RETIME_SPEF=$(RETIME_SPEF) RETIME_SDC=$(RETIME_SDC) RETIME_REPORT=$(RETIME_REPORT) \
+		$(PNR_RUN) flow/lib/retime.tcl > $(LOGS)/retime.log 2>&1 || { tail -30 $(LOGS)/retime.log; exit 1; }
+	@cat $(RETIME_REPORT)

@@ -56,6 +56,15 @@ proc save_stage {name} {
     file rename -force $results/$name.odb.part $results/$name.odb
 }
 
+# Steps that a variant adds at one point of a stage
+proc run_variant_steps {point} {
+    global variant_steps
+    if {![dict exists $variant_steps $point]} return
+    foreach script [dict get $variant_steps $point] {
+        uplevel #0 [list source $script]
+    }
+}
+
 proc micron {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

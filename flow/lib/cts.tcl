@@ -9,6 +9,7 @@ source flow/$design_name/clock.tcl
 # Port budgets now count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+run_variant_steps clocked
 
 estimate_parasitics -placement
 repair_design_all_nets

@@ -17,6 +17,7 @@ global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 source flow/$design_name/eco.tcl
+run_variant_steps global_routed
 
 estimate_parasitics -global_routing
 source flow/lib/report.tcl

@@ -46,5 +46,8 @@ missing = [cell.name for cell in layout.each_cell()
 if missing:
     raise SystemExit("cells without a layout: " + " ".join(sorted(missing)[:20]))
 
-layout.write(out)
+# No timestamps, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("wrote " + out)

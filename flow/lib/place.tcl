@@ -13,6 +13,7 @@ buffer_ports
 # Timing-driven placement of the stitched netlist
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -skip_initial_place
+run_variant_steps placed
 
 # Electrical repair
 estimate_parasitics -placement

@@ -29,6 +29,7 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} -hold_margin 0.03
 set_case_analysis 0 $test_ports
+run_variant_steps routed
 
 # Fill without decap, which breaks Metal1 spacing beside some cells
 filler_placement $fill_cells

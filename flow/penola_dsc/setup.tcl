@@ -66,3 +66,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.2
 set hold_margin 0.1
+
+# Variants
+# A variant of the layout, such as a speed grade, keeps every setting above, changes some in a file
+# of its own and may add steps at the points that the stage scripts name.
+set variant_steps [dict create]
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/$design/$::env(FLOW_VARIANT).tcl
+}
