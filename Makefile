@@ -12,6 +12,7 @@ all: gds
 -include checks/checks.mk
 -include tools/equiv.mk
 -include eco/eco.mk
+-include eco/b146.mk
 
 SIGNOFF_CONFIG = signoff/penola_dsc.toml
 PYTHON ?= python3

@@ -1,9 +1,11 @@
 # Hand-off views of one revision for the chip's top, from its final files without rerunning the flow
 
-# Revision B's build folder ends in _b, and so do its views folder and sign-off configuration.
-REVISION ?= $(if $(filter %_b,$(FLOW_BUILD)),B,A)
-REVISION_SUFFIX = $(if $(filter B,$(REVISION)),_b)
-VIEWS ?= views/$(if $(REVISION_SUFFIX),b,a)
+# Revision B's build folder ends in _b and the speed grade's in _b146, and so do their views folders
+# and sign-off configurations.
+REVISION ?= $(if $(filter %_b,$(FLOW_BUILD)),B,$(if $(filter %_b146,$(FLOW_BUILD)),B146,A))
+REVISION_SUFFIX = $(if $(filter B,$(REVISION)),_b,$(if $(filter B146,$(REVISION)),_b146))
+REVISION_TITLE = $(if $(filter B146,$(REVISION)),speed grade B146,revision $(REVISION))
+VIEWS ?= views/$(if $(REVISION_SUFFIX),$(patsubst _%,%,$(REVISION_SUFFIX)),a)
 HANDOFF_CONFIG ?= signoff/$(DESIGN)$(REVISION_SUFFIX).toml
 HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
@@ -31,10 +33,10 @@ HANDOFF_VIEWS = $(HANDOFF_LAYOUT) $(HANDOFF)/$(DESIGN).pins.txt $(HANDOFF_SMALL)
 	$(HANDOFF)/signoff/$(notdir $(HANDOFF_CONFIG))
 HANDOFF_READBACKS = $(foreach pair,$(CORNER_MODES),$(HANDOFF_WORK)/$(pair).readback)
 
-.PHONY: handoff handoff-b views views-b
+.PHONY: handoff handoff-b handoff-b146 views views-b views-b146
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS)
 	@cat $(HANDOFF_READBACKS)
-	@{ echo "Penola-DSC revision $(REVISION), from $(FLOW_BUILD) at commit $$(git describe --always --dirty)"; \
+	@{ echo "Penola-DSC $(REVISION_TITLE), from $(FLOW_BUILD) at commit $$(git describe --always --dirty)"; \
 		cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $(HANDOFF)/MANIFEST
 	@ls -l $(HANDOFF_VIEWS)
 
@@ -46,6 +48,12 @@ handoff-b:
 	$(MAKE) handoff FLOW_BUILD=build/$(DESIGN)_b
 views-b:
 	$(MAKE) views FLOW_BUILD=build/$(DESIGN)_b
+
+# The speed grade has constraints and flow settings of its own.
+handoff-b146:
+	$(MAKE) handoff FLOW_BUILD=build/$(DESIGN)_b146 SDC_NAME=$(DESIGN)_b146 FLOW_VARIANT=b146
+views-b146:
+	$(MAKE) views FLOW_BUILD=build/$(DESIGN)_b146 SDC_NAME=$(DESIGN)_b146 FLOW_VARIANT=b146
 
 # Runs a script, and on failure shows the end of its log
 define handoff_step
@@ -119,10 +127,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 define handoff_mode
 $(HANDOFF_WORK)/$(1).$(2).timing: $(HANDOFF)/$(DESIGN)_$(1).spef $(HANDOFF)/$(DESIGN).v $(SDC_FILES) $(FLOW_LIB) \
 		flow/lib/handoff_common.tcl flow/lib/handoff_arrival.tcl
-	$$(call handoff_step,$(HANDOFF_RUN) HANDOFF_CORNER=$(1) HANDOFF_MODE_SDC=constraints/$(DESIGN).$(2).sdc HANDOFF_TIMING=$$@ $(OPEN_RUN) flow/lib/handoff_arrival.tcl,$(1)_$(2)_arrival)
+	$$(call handoff_step,$(HANDOFF_RUN) HANDOFF_CORNER=$(1) HANDOFF_MODE_SDC=constraints/$(SDC_NAME).$(2).sdc HANDOFF_TIMING=$$@ $(OPEN_RUN) flow/lib/handoff_arrival.tcl,$(1)_$(2)_arrival)
 
 $(HANDOFF)/$(DESIGN)_$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).timing flow/lib/handoff_sdc.tcl
-	$(TCLSH) flow/lib/handoff_sdc.tcl constraints/$(DESIGN).$(2).sdc $$< "Penola-DSC revision $(REVISION), $(2) mode at $(1)" > $$@.part && mv $$@.part $$@
+	$(TCLSH) flow/lib/handoff_sdc.tcl constraints/$(SDC_NAME).$(2).sdc $$< "Penola-DSC $(REVISION_TITLE), $(2) mode at $(1)" > $$@.part && mv $$@.part $$@
 
 $(HANDOFF_WORK)/$(1).$(2).readback: $(HANDOFF)/$(DESIGN)_$(1).$(2).sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(1).spef \
 		flow/lib/handoff_common.tcl flow/lib/handoff_readback.tcl

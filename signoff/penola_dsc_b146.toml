@@ -1,0 +1,86 @@
+# Penola-DSC sign-off configuration, speed grade B146: revision B at 146.29 MHz, built from
+# eco/revision_b and eco/b146
+include = ["signoff/penola_dsc_b146.limits.toml", "signoff/penola_dsc.power.toml"]
+design = "build/b146/design.json"
+# A flat block of this size needs longer than the stock time-outs.
+patience = 3
+
+[files]
+synth = "build/penola_dsc_b146/1_synth.v"
+def = "build/penola_dsc_b146/6_final.def"
+gds = "build/penola_dsc_b146/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/penola_dsc_b146.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/penola_dsc_b146.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan is stitched after placement, so the chains exist only in the netlist.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by location after the first global placement"
+
+# Asynchronous inputs and crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through a two-stage reset synchronizer of their own clock"
+
+# Scan ports carry no data in functional mode. They keep a budget, so their paths stay timed there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# The kit's extra rules run on one core and take over an hour on a core of this size. A release
+# leaves them out above 10,000 cells, and we run them the same way.
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request", "bridge.acknowledge", "bridge.domain_ready"]
+reason = "four-phase request and acknowledge of the register crossing, and the core domain's out-of-reset level read by the APB side, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_address", "apb.request_data", "apb.request_write"]
+to = ["bridge.bus_address", "bridge.bus_select", "bridge.bus_write", "bridge.bus_write_data", "bridge.local_error_0", "bridge.local_valid_0"]
+reason = "address, data and direction are held unchanged while the request is up, and the core side takes them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.response_data", "bridge.response_error"]
+to = ["apb.apb_rdata", "apb.apb_slverr"]
+reason = "the response is held unchanged while the acknowledge is up, and the APB side takes it only once the synchronized acknowledge has risen"
+
+# The interface addresses 32-bit words and ignores the byte offset.
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word addressed and the byte offset apb_addr[1:0] is ignored"
+
+# The grade keeps revision A's outline, ports and pins, like revision B. Macros and the grid are
+# held identical by the project's own check (checks/same_layout.py).
+[frozen]
+start = "build/penola_dsc/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the speed grade is revision B in revision A's outline with the same pins, so the chip's top takes any of the three"
+
+# Revision B's target, which the grade keeps: the specification's utilization ceiling
+[[goal]]
+figure = "utilisation_pct"
+max = 65.0
