@@ -202,3 +202,69 @@ were changed as the fix column states.
        form holds only while neither accumulator saturates.
      - ``+test=saturation`` of the patched testbench, the reference model's
        self-test at these numbers
+
+Speed grade B146
+----------------
+
+The plan's section on the speed grade was reviewed the same way before its
+design work, by a reviewer who had no part in it and got the requirements,
+the plan, the signed-off design's documents, RTL and testbench, and the
+flow's timing of revision B's release layout at the grade's period. Rows
+SG-1 to SG-3 come from that review, and the plan and the section
+*Penola-DSC specification, Speed grade B146* were changed as the fix column
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - A registered release stage in every lane column. With ``rst_n``
+       rising after edge E0 the synchronizer releases at E2, the frame timer
+       and the bridge leave reset at E3 and the lanes only at E4. A sample
+       beat at E3 is lost, the lanes count samples 2 behind the frame timer
+       until the next reset, and the testbench never sees it because its
+       traffic starts 8 cycles after release. In scan shift a 0 shifted
+       through a column's stage resets about 2,300 registers of that lane.
+     - serious
+     - The release stays unregistered. It is distributed from the
+       synchronizer as a balanced buffer tree with one branch per lane
+       column, which a flow script builds by finding the columns by query.
+     - recovery and removal at both corners on the grade's routed layout,
+       the reset X simulation and the scan shift simulation through all 16
+       chains on the grade's netlist, the reset-tree check (levels, skew
+       between columns)
+   * - SG-2
+     - The model delay's high half ``M[65:32]`` split across two edges. With
+       ``M(k-1) = 0x1901_FFFF`` and a rate of ``0x0000_0001``, an ACTIVE_DELAY
+       read in the cycle between the two edges returns ``0x1900_0000`` (100.0
+       samples), a value that the model last held 131,071 indices earlier.
+       The testbench sees it only if its read falls in that one cycle of 256.
+     - serious
+     - Only the low halves and their carries are split into registered
+       segments. ``M[65:32]`` is written at one edge, and its own path is
+       closed without splitting it.
+     - ``+test=registers`` and every ACTIVE_DELAY check of the testbench, the
+       note in the specification of the edge that writes ``M[65:32]``, the
+       argument in the grade's RTL run record that no register read over APB
+       holds a partial sum
+   * - SG-3
+     - Two paths without logic to upsize have little left at 6.836 ns. The
+       transport register to the ``rotated_*`` pins keeps about 0.05 ns of
+       its 2.69 ns, and the 256x32 read data to the table word register about
+       0.09 ns, since the 5% derate also lengthens the macro's 5.44 ns
+       clock-to-output. A new clock or reset tree moves the east edge's clock
+       arrival against the mean arrival that the port budgets count from.
+     - serious
+     - Both paths are held to at least 0.1 ns on the flow's timing at the
+       grade. The transport registers may be clocked up to about 0.15 ns
+       early, since their input side has about 4 ns to spare, and the table
+       word register stays at the macro's pins. Hold on the transport is
+       checked after any such skew.
+     - the flow's and sign-off's timing of both paths on the grade's routed
+       layout, with the spread of the port registers' clock arrival

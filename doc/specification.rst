@@ -688,3 +688,132 @@ project's own checks hold macro names, positions and orientations and every
 grid shape identical to revision A's, and B's utilization at or below 65%.
 B's cases go into the existing runs of the patched testbench, which keeps its
 limit of twelve runs.
+
+Speed grade B146
+----------------
+
+The speed grade B146 is revision B for stations that sample at 256 MSps. The
+core clock stays at 4/7 of the sample rate, so ``clk`` runs at 146.29 MHz, a
+period of 6.8359375 ns. Everything else is revision B's: the function and
+registers (ID revision 0x0B), ports, pins and pin order, outline, macro
+placement and power grid, the spectrum latency of 7 cycles, a frame per 256
+cycles, ``pclk`` at 50 MHz, scan shift at 25 MHz and utilization at most 65%.
+The chip's top changes only its clock, so the grade is held to revision A's
+routed database as revision B is.
+
+Budgets at 6.836 ns
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their values in ns, because the neighbours'
+clock-to-output and wire do not shrink with our period. What is left inside
+the block is derived as for 128 MHz (see `Timing budgets`_).
+
+=========================  =========  =============  ====================================
+Interface                  Clock      External (ns)  Inside the block (ns)
+=========================  =========  =============  ====================================
+samples in                 ``clk``    3.1            6.836 - 3.1 - 0.25 = 3.49
+spectra in                 ``clk``    3.5            6.836 - 3.5 - 0.25 = 3.09
+``epoch`` in               ``clk``    4.3            6.836 - 4.3 - 0.25 = 2.29
+frames out                 ``clk``    3.1            3.49
+rotated spectra out        ``clk``    3.9            6.836 - 3.9 - 0.25 = 2.69
+APB in and out             ``pclk``   10             9.4, unchanged
+every port, scan shift     both       16             unchanged
+=========================  =========  =============  ====================================
+
+The crossings between ``clk`` and ``pclk`` and the resets' paths from their
+pins are bounded to one core period, 6.836 ns. In functional mode the scan
+ports keep half a period, 3.4 ns.
+
+The macros' clock-to-output carries the 5% late derate of sign-off's
+on-chip variation, which matters for the two paths that hold no logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - At 6.836 ns
+   * - 512x64 read data, multicycle of two
+     - 13.672 - 6.73 x 1.05 - 0.25 = 6.36 ns for wire and setup.
+   * - 256x32 read data to the table word register
+     - 6.836 - 0.25 - 5.44 x 1.05 = 0.87 ns for wire, clock skew and setup,
+       against 1.85 ns at 128 MHz. The word register must stay at the
+       macro's pins.
+   * - Lane 0's rotated spectrum to the east edge
+     - About 2.5 ns of the 6.59 ns for 5.1 mm, repeated.
+   * - Transport register to the ``rotated_*`` pins
+     - 2.69 ns inside the budget. The transport registers may be clocked up
+       to about 0.15 ns ahead of the mean arrival, because their inputs have
+       about 4 ns to spare, and hold on their outputs is then checked again.
+   * - Core reset release
+     - Recovery from the synchronizer to every ``clk`` register in one
+       period (see `Reset release tree`_).
+
+Both paths without logic are held to at least 0.1 ns of slack on the flow's
+timing. At the grade's period, revision B's release layout fails on 196
+endpoints (run r09), in the delay model's sums, the rotator's partial sums
+and the phase accumulator. The RTL changes below remove these paths. Each
+keeps revision B's cycle behaviour at every port, so revision B's testbench
+and reference model judge the grade unchanged.
+
+Delay model
+~~~~~~~~~~~
+
+The model's sums change once per frame index and must be ready for the
+scheduler's decision at cycle 64 of the slot, so they may take more cycles.
+We split the carry chains of the low halves (``rate_low``, ``delay_low``)
+into registered segments with a carry flop between them. Each segment of the
+model delay is summed at the edge that replaces the same segment of the rate,
+so ``M(k)`` still takes ``rate(k-1)``. No register that APB reads changes in
+these extra cycles.
+
+The high half of the model delay, ``M[65:32]``, is written at one edge. APB
+reads ACTIVE_DELAY from it, clamped, in any cycle, and a high half written in
+two parts would show for one cycle a value that the model never held (row
+SG-2 of *Penola-DSC plan review*). Its own path is shortened without a split.
+
+Phase accumulator and rotator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase accumulator adds the slope once per channel, a 32-bit recurrence
+in one cycle. Its path is read and fixed at its cause before any change to
+the pipeline, and the offset select of revision B stays in stage 0.
+
+The rotator's partial sums in stage 4 miss the period, while the quadrant
+fold of stage 3 and the join of stage 5 have slack. The work is rebalanced
+among stages 3 to 5 and the pipeline keeps its seven stages, so the latency
+stays 7 cycles on every lane.
+
+Reset release tree
+~~~~~~~~~~~~~~~~~~
+
+At 128 MHz the core reset release reaches its 18,600 registers through the
+buffers that electrical repair strings along the strip, up to about 45 of
+them. At the grade we build the release as a balanced, unregistered buffer
+tree from the synchronizer instead, with one branch per lane column and the
+same number of buffers to every register, at a fanout of at most 8. A flow
+script finds the columns from the macros by query. The release must stay
+unregistered: a register stage in each column would release the lanes one
+edge after the frame timer and the bridge, and would reset a lane in the
+middle of scan shift (row SG-1 of *Penola-DSC plan review*).
+
+Area of the grade
+~~~~~~~~~~~~~~~~~
+
+The core's 65% is 3.961 mm2. Less the SRAMs' 1.597 mm2, standard cells may
+take 2.364 mm2. Revision B has 2.271 mm2 after routing (run s07), so every
+added register, upsized cell and repair buffer of the grade comes out of
+0.093 mm2, about 1,340 scan flops for all eight lanes. The grade is
+synthesized and its area recorded by unit beside revision B's in *Cell
+counts by unit* before it is routed.
+
+Build of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is a patch in ``eco/b146/`` that make applies to a copy of
+revision B's patched sources. Revision B's testbench and model are used as
+they are. The layout runs revision A's floorplan, grid and stage scripts on
+the grade's netlist with the grade's constraints
+(``constraints/penola_dsc_b146.*.sdc``) and a variant file of settings and
+added steps (``flow/penola_dsc/b146.tcl``), in a build folder of its own.
+Revisions A and B are built as before.
