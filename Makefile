@@ -15,6 +15,9 @@ all: gds
 -include eco/b146.mk
 
 SIGNOFF_CONFIG = signoff/penola_dsc.toml
+# Cores for a sign-off run: all by default, fewer where runs go side by side
+SIGNOFF_JOBS ?=
+SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 PYTHON ?= python3
 
 # Reference model
@@ -25,17 +28,34 @@ model-test:
 # Sign-off checks that need only the sources (coverage since RTL freeze)
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function
 
 # Constraints and port budgets on the placed design
 .PHONY: signoff-early
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def $(SIGNOFF_J) --out build/signoff_early
 
-# Landing check: sources, the flow at full size through detailed routing, and the own checks,
-# for revision A and then revision B
-.PHONY: ci
-ci: model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop ci-b
+# Landing check: sources, the flow at full size through detailed routing, and the own checks.
+# Each revision's part runs in order, and the three run side by side at a pinned thread count, each
+# with its log in build/ci.
+CI_THREADS ?= 4
+CI_A = model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop
+.PHONY: ci ci-a ci-part-a ci-part-b ci-part-b146
+ci: rev-b146-source
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j3 THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) \
+		ci-part-a ci-part-b ci-part-b146; status=$$?; \
+	for part in a b b146; do echo "== $$part: $$(tail -n 1 build/ci/$$part.result 2>/dev/null || echo 'not run')"; done; \
+	exit $$status
+
+ci-a:
+	$(MAKE) --no-print-directory -j1 $(CI_A)
+
+ci-part-a ci-part-b ci-part-b146: ci-part-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-$* > build/ci/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "ci-$*: $$result in $$(( $$(date +%s) - start )) s, log build/ci/$*.log" | tee build/ci/$*.result; \
+	if [ $$result = FAIL ]; then tail -40 build/ci/$*.log; exit 1; fi
 
 # Feed points of the drop analysis follow the routed grid: the committed list must match it
 .PHONY: power-sources
@@ -43,17 +63,22 @@ power-sources: gds
 	$(PYTHON) signoff/power_sources.py $(FLOW_BUILD)/6_final.def | diff -q - signoff/penola_dsc.power.toml \
 		|| { echo "signoff/penola_dsc.power.toml is stale: regenerate it with signoff/power_sources.py"; exit 1; }
 
-# Whole sign-off of both routed revisions, each followed by the own checks that it does not make.
-# Revision B's grid is held to A's, so the feed points of A's drop analysis serve both.
+# Whole sign-off of the routed revisions A and B and the speed grade B146, each followed by the own
+# checks that it does not make. B's and the grade's grids are held to A's, so the feed points of A's
+# drop analysis serve all three.
 .PHONY: signoff
-signoff: gds gds-b power-sources
+signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-b
+	$(MAKE) --no-print-directory handoff-b146
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
 	signoff run $(REVB_CONFIG) --out build/signoff_full_b || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b || status=1; \
+	signoff run $(GRADE_CONFIG) --out build/signoff_full_b146 || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
+		check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 || status=1; \
 	exit $$status
 
 # Small layout picture for the README, from the flow's picture of the routed design

@@ -19,15 +19,14 @@ GRADE_VARIANT_FILES = flow/penola_dsc/b146.tcl flow/penola_dsc/reset_tree.tcl
 # Patched copy of revision B's copy, made afresh and copied over by content like revision B's
 rev-b146-source: rev-b-source
 	@test -f $(GRADE_PATCH) || { echo "rev-b146-source: $(GRADE_PATCH) is missing"; exit 1; }
-	@rm -rf $(GRADE)/scratch && mkdir -p $(GRADE)/scratch $(GRADE_SRC)
-	@cp -r $(REVB_SRC)/. $(GRADE)/scratch/
-	@patch -s -p1 --no-backup-if-mismatch -d $(GRADE)/scratch < $(GRADE_PATCH) || { echo "rev-b146-source: $(GRADE_PATCH) does not apply"; exit 1; }
-	@rsync -rc --delete $(GRADE)/scratch/ $(GRADE_SRC)/
-	@rm -rf $(GRADE)/scratch
-	@sed 's#^#$(GRADE_SRC)/#' $(GRADE_SRC)/rtl/files.f > $(GRADE)/files.f.new
-	@cmp -s $(GRADE)/files.f.new $(GRADE)/files.f && rm $(GRADE)/files.f.new || mv $(GRADE)/files.f.new $(GRADE)/files.f
-	@python3 eco/design_b.py $(GRADE_SRC)/design.json $(GRADE_SRC) clk=$(GRADE_PERIOD_NS) sdc=constraints/penola_dsc_b146.func.sdc > $(GRADE)/design.json.new
-	@cmp -s $(GRADE)/design.json.new $(GRADE)/design.json && rm $(GRADE)/design.json.new || mv $(GRADE)/design.json.new $(GRADE)/design.json
+	@set -e; mkdir -p $(GRADE_SRC); scratch=$$(mktemp -d $(GRADE)/scratch.XXXXXX); \
+	cp -r $(REVB_SRC)/. $$scratch/; \
+	patch -s -p1 --no-backup-if-mismatch -d $$scratch < $(GRADE_PATCH) || { echo "rev-b146-source: $(GRADE_PATCH) does not apply"; rm -rf $$scratch; exit 1; }; \
+	python3 eco/design_b.py $$scratch/design.json $(GRADE_SRC) clk=$(GRADE_PERIOD_NS) sdc=constraints/penola_dsc_b146.func.sdc > $$scratch.design.json; \
+	sed 's#^#$(GRADE_SRC)/#' $$scratch/rtl/files.f > $$scratch.files.f; \
+	rsync -rc --delete $$scratch/ $(GRADE_SRC)/; rm -rf $$scratch; \
+	cmp -s $$scratch.files.f $(GRADE)/files.f && rm $$scratch.files.f || mv $$scratch.files.f $(GRADE)/files.f; \
+	cmp -s $$scratch.design.json $(GRADE)/design.json && rm $$scratch.design.json || mv $$scratch.design.json $(GRADE)/design.json
 	@echo "speed grade B146 sources in $(GRADE_SRC)"
 
 # The locked bench of revision B, at the grade's period
@@ -86,12 +85,14 @@ check-xprop-b146:
 
 # Sign-off checks that need only the sources, and the early sign-off
 signoff-function-b146: rev-b146-source
-	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function_b146
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function_b146
 
 signoff-early-b146: place-b146
-	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/3_place.def --out build/signoff_early_b146
+	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b146
 
-# The grade's part of the landing check
-ci-b146: model-test-b146 signoff-function-b146 gds-b146 flow-gate-b146 equiv-b146 signoff-early-b146 \
+# The grade's part of the landing check, in this order
+CI_B146 = model-test-b146 signoff-function-b146 gds-b146 flow-gate-b146 equiv-b146 signoff-early-b146 \
 	check-floorplan-b146 check-same-layout-b146 check-utilization-b146 check-scan-shift-b146 check-xprop-b146 \
 	check-reset-tree-b146
+ci-b146:
+	$(MAKE) --no-print-directory -j1 $(CI_B146)

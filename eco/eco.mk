@@ -14,21 +14,21 @@ REVB_FILES = $(shell sed 's#^#$(REVB_SRC)/#' $(REVB_SRC)/rtl/files.f)
 	signoff-function-b signoff-early-b ci-b
 
 # Patched copy. It is made afresh in a scratch folder and copied over by content, so an unchanged
-# file keeps its date and nothing downstream is redone.
+# file keeps its date and nothing downstream is redone. Scratch names are unique, because the
+# landing check runs the revisions side by side and each makes the copy.
 rev-b-source:
 	@test -n "$(REVB_PATCHES)" || { echo "rev-b-source: no patches in eco/revision_b"; exit 1; }
-	@rm -rf $(REVB)/scratch && mkdir -p $(REVB)/scratch $(REVB_SRC)
-	@cp -r rtl tb model design.json $(REVB)/scratch/
-	@for patch in eco/revision_b/rtl.patch eco/revision_b/bench.patch eco/revision_b/model.patch; do \
-		test -f $$patch || { echo "rev-b-source: $$patch is missing"; exit 1; }; \
-		patch -s -p1 --no-backup-if-mismatch -d $(REVB)/scratch < $$patch || { echo "rev-b-source: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(REVB)/scratch/ $(REVB_SRC)/
-	@rm -rf $(REVB)/scratch
-	@sed 's#^#$(REVB_SRC)/#' $(REVB_SRC)/rtl/files.f > $(REVB)/files.f.new
-	@cmp -s $(REVB)/files.f.new $(REVB)/files.f && rm $(REVB)/files.f.new || mv $(REVB)/files.f.new $(REVB)/files.f
-	@python3 eco/design_b.py $(REVB_SRC)/design.json $(REVB_SRC) > $(REVB)/design.json.new
-	@cmp -s $(REVB)/design.json.new $(REVB)/design.json && rm $(REVB)/design.json.new || mv $(REVB)/design.json.new $(REVB)/design.json
+	@set -e; mkdir -p $(REVB_SRC); scratch=$$(mktemp -d $(REVB)/scratch.XXXXXX); \
+	cp -r rtl tb model design.json $$scratch/; \
+	for patch in eco/revision_b/rtl.patch eco/revision_b/bench.patch eco/revision_b/model.patch; do \
+		test -f $$patch || { echo "rev-b-source: $$patch is missing"; rm -rf $$scratch; exit 1; }; \
+		patch -s -p1 --no-backup-if-mismatch -d $$scratch < $$patch || { echo "rev-b-source: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done; \
+	python3 eco/design_b.py $$scratch/design.json $(REVB_SRC) > $$scratch.design.json; \
+	sed 's#^#$(REVB_SRC)/#' $$scratch/rtl/files.f > $$scratch.files.f; \
+	rsync -rc --delete $$scratch/ $(REVB_SRC)/; rm -rf $$scratch; \
+	cmp -s $$scratch.files.f $(REVB)/files.f && rm $$scratch.files.f || mv $$scratch.files.f $(REVB)/files.f; \
+	cmp -s $$scratch.design.json $(REVB)/design.json && rm $$scratch.design.json || mv $$scratch.design.json $(REVB)/design.json
 	@echo "revision B sources in $(REVB_SRC)"
 
 # Bench, model and reference test of revision B
@@ -81,11 +81,13 @@ check-xprop-b:
 
 # Sign-off checks of revision B that need only the sources, and its early sign-off
 signoff-function-b: rev-b-source
-	signoff run $(REVB_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function_b
+	signoff run $(REVB_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function_b
 
 signoff-early-b: place-b
-	signoff run $(REVB_CONFIG) --early $(REVB_FLOW)/3_place.def --out build/signoff_early_b
+	signoff run $(REVB_CONFIG) --early $(REVB_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b
 
-# Revision B's part of the landing check
-ci-b: model-test-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
+# Revision B's part of the landing check, in this order
+CI_B = model-test-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
 	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b
+ci-b:
+	$(MAKE) --no-print-directory -j1 $(CI_B)
