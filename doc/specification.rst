@@ -752,37 +752,72 @@ on-chip variation, which matters for the two paths that hold no logic:
 Both paths without logic are held to at least 0.1 ns of slack on the flow's
 timing. At the grade's period, revision B's release layout fails on 196
 endpoints (run r09), in the delay model's sums, the rotator's partial sums
-and the phase accumulator. The RTL changes below remove these paths. Each
-keeps revision B's cycle behaviour at every port, so revision B's testbench
-and reference model judge the grade unchanged.
+and the phase accumulator. The RTL changes below remove the model's and the
+phase accumulator's paths, and synthesis for the grade's period closes the
+rotator's. Each change keeps revision B's cycle behaviour at every port, so
+revision B's testbench and reference model judge the grade unchanged.
 
 Delay model
 ~~~~~~~~~~~
 
 The model's sums change once per frame index and must be ready for the
 scheduler's decision at cycle 64 of the slot, so they may take more cycles.
-We split the carry chains of the low halves (``rate_low``, ``delay_low``)
-into registered segments with a carry flop between them. Each segment of the
-model delay is summed at the edge that replaces the same segment of the rate,
-so ``M(k)`` still takes ``rate(k-1)``. No register that APB reads changes in
-these extra cycles.
+At 6.836 ns the 32-bit low sums (``accel`` into ``rate_low``, ``rate_low``
+into ``delay_low``) and the high half's overflow select no longer fit in one
+cycle. We split each low half's carry chain into two registered 16-bit
+segments, keeping the existing registers and adding one carry flop per sum:
 
-The high half of the model delay, ``M[65:32]``, is written at one edge. APB
-reads ACTIVE_DELAY from it, clamped, in any cycle, and a high half written in
-two parts would show for one cycle a value that the model never held (row
-SG-2 of *Penola-DSC plan review*). Its own path is shortened without a split.
+==============================  =====================================================
+Edge at the end of cycle        Written
+==============================  =====================================================
+224 (commit of a normal frame)  bits 15:0 of ``rate_low`` and ``delay_low``, lower carries
+225 (advance)                   bits 31:16 of both, their carries, and the register
+                                ``delay_overflow``
+226 (step)                      ``M[65:32]`` and the rate's high half, saturated or
+                                loaded from the pending set, and the status pulses
+==============================  =====================================================
 
-Phase accumulator and rotator
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The scheduler gives the model its commit of a normal frame one cycle ahead
+of ``advance`` for the first segment, so the step starts one cycle earlier
+and ends at the same edge as in revision B. Each segment of the model delay
+is summed at the edge that replaces the same segment of the rate, so
+``M(k)`` still takes ``rate(k-1)``. ``M(k+1)`` is complete from cycle 227,
+93 cycles before the next decision.
+
+The high half of the model delay, ``M[65:32]``, is written at one edge, the
+end of cycle 226, as in revision B. APB reads ACTIVE_DELAY from it, clamped,
+in any cycle, and a high half written in two parts would show for one cycle a
+value that the model never held (row SG-2 of *Penola-DSC plan review*). Its
+own path is shortened instead: whether the high sum overflows needs only the
+top three bits of ``M`` and the carry into bit 31, so it is computed in the
+advance cycle, while the high halves hold still, and registered. The step
+cycle's saturation select then comes from that register. No register that
+APB reads (ACTIVE_DELAY and the STATUS bits 0, 1, 6 and 7) changes at the
+edges of cycles 224 and 225.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
 
 The phase accumulator adds the slope once per channel, a 32-bit recurrence
-in one cycle. Its path is read and fixed at its cause before any change to
-the pipeline, and the offset select of revision B stays in stage 0.
+in one cycle. Its failing path began at the slope queue's read pointer, went
+through the 8-to-1 select of the head entry's tag, which revision B added,
+and fanned out to the 32 bits of the offset select ahead of the adder. The
+slope queue now holds the head entry's tag in a register of its own, loaded
+from the next read pointer, with a push into the entry that becomes the head
+passed on at once. The offset select stays in stage 0.
 
-The rotator's partial sums in stage 4 miss the period, while the quadrant
-fold of stage 3 and the join of stage 5 have slack. The work is rebalanced
-among stages 3 to 5 and the pipeline keeps its seven stages, so the latency
-stays 7 cycles on every lane.
+Rotator
+~~~~~~~
+
+The baseline's failing rotator paths end in the partial sums of stage 4
+(-0.320 ns on revision B's layout). Synthesized for 6.836 ns, stage 4 meets
+the period with the rest of the multiplier: on a routed trial of revision B's
+RTL at the grade, stages 3, 4 and 5 kept +0.76, +0.43 and +0.51 ns (run r09).
+Rebalancing would move little between stages 4 and 5, and moving the
+partial-product recoding into stage 3 takes about 20 more flops per lane.
+Two rebalanced variants grew the rotator by 11,600 and 19,200 um2 in
+synthesis, out of the 0.093 mm2 that the grade has left. We therefore keep
+revision B's rotator unchanged and its seven stages as they are.
 
 Reset release tree
 ~~~~~~~~~~~~~~~~~~
