@@ -150,3 +150,129 @@ measured figure is on B's routed database.
      - +146,962
 
 The rotator's four 16 x 17 multipliers are 40% of the block.
+
+Speed grade B146
+----------------
+
+The grade (``make synth-b146``, revision B's sources with ``eco/b146/rtl.patch``,
+synthesized for ``clk`` at 6.836 ns) gives 111,674 cells, of which 18,451 are
+registers: 32 more than revision B, four per lane (the two carry flops of the
+model's low halves, its registered overflow select and the slope queue's held
+head tag). Synthesis for the shorter period alone, on revision B's unchanged
+RTL, already adds 1,274 cells and 6,089 um2, mostly faster adders in the model
+and the rotator (run r09). The grade's logic without the SRAMs is 1,772,319 um2,
+0.8% more than revision B's 1,757,546 um2 at 128 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, B
+     - Cells, B's RTL at 6.836 ns
+     - Cells, B146
+     - Area, B (um2)
+     - Area, B's RTL at 6.836 ns (um2)
+     - Area, B146 (um2)
+     - B146 - B (um2)
+   * - ``rotator``
+     - 41,400
+     - 41,651
+     - 41,902
+     - 467,079
+     - 470,710
+     - 474,127
+     - +7,048
+   * - ``frame_scheduler``
+     - 12,463
+     - 12,442
+     - 12,482
+     - 221,974
+     - 221,881
+     - 222,073
+     - +99
+   * - ``delay_model``
+     - 10,904
+     - 11,438
+     - 11,235
+     - 214,067
+     - 216,352
+     - 218,504
+     - +4,437
+   * - ``frame_reader``
+     - 11,216
+     - 11,208
+     - 11,201
+     - 195,203
+     - 193,761
+     - 193,984
+     - -1,219
+   * - ``slope_queue``
+     - 8,047
+     - 8,040
+     - 8,166
+     - 154,701
+     - 154,739
+     - 156,578
+     - +1,877
+   * - ``lane_registers``
+     - 5,789
+     - 6,260
+     - 6,288
+     - 121,708
+     - 122,746
+     - 123,075
+     - +1,367
+   * - ``phase_slope``
+     - 6,473
+     - 6,596
+     - 6,618
+     - 100,981
+     - 102,030
+     - 102,427
+     - +1,446
+   * - ``sample_packer``
+     - 4,155
+     - 4,120
+     - 4,153
+     - 87,527
+     - 87,414
+     - 87,551
+     - +24
+   * - ``delay_buffer`` (with its 512x64 SRAM)
+     - 5,097
+     - 5,097
+     - 5,124
+     - 1,290,741
+     - 1,290,421
+     - 1,291,055
+     - +314
+   * - ``sine_table`` and the ``sram_256x32`` wrapper (with its SRAM)
+     - 2,485
+     - 2,442
+     - 2,409
+     - 440,949
+     - 440,834
+     - 440,416
+     - -533
+   * - other units and clock gates
+     - 2,099
+     - 2,108
+     - 2,096
+     - 59,343
+     - 59,474
+     - 59,257
+     - -86
+   * - total
+     - 110,128
+     - 111,402
+     - 111,674
+     - 3,354,273
+     - 3,360,362
+     - 3,369,046
+     - +14,773
+
+Revision B's routed cells grew 29.2% over its synthesized logic (1.758 mm2 to
+2.271 mm2, s07). The same growth on the grade's 1.772 mm2 gives 2.290 mm2 of
+cells and 63.8% of the frozen core, within the 2.364 mm2 that 65% leaves for
+cells. That is an estimate from synthesis; the measured figure is on the
+grade's routed database.
