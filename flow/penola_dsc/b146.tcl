@@ -1,3 +1,9 @@
 # Speed grade B146: revision B with clk at 146.29 MHz, on revision A's floorplan, grid and stages
 
 set sdc_file constraints/penola_dsc_b146.func.sdc
+
+# The core reset's release as a balanced tree, built before electrical repair
+dict lappend variant_steps placed flow/penola_dsc/reset_tree.tcl
+
+# Its buffers sized again once legalization and the clock tree have moved its registers
+dict lappend variant_steps clocked flow/penola_dsc/reset_tree_sizes.tcl
