@@ -67,6 +67,7 @@ UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utili
 SAME_RUN = $(CHECK_PYTHON) checks/same_layout.py --reference $(CASES)/same_layout_reference.def --design $(CASES)/$(1)
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
+RESET_TREE_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/reset_tree.tcl
 GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -spef $(CASES)/$(1)/missing.spef -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
 
 check-negative:
@@ -96,7 +97,22 @@ check-negative:
 	$(call expect,gate_supply,FAIL,FAIL  supply VDD is not in one piece,$(call GATE_RUN,gate_good,/dev/null))
 	$(call expect,gate_parasitics,FAIL,FAIL  cannot read the parasitics,$(call GATE_RUN,gate_good,/dev/null))
 	$(call expect,gate_listed,FAIL,OPEN  worst setup slack -0.120 ns (listed in signoff/pending as flow_setup_slack),$(call GATE_RUN,gate_bad,$(CASES)/gate_pending))
+	$(call expect,reset_tree_good,PASS,RESET TREE PASS,$(call RESET_TREE_RUN,reset_tree_good.def))
+	$(call expect,reset_tree_uneven,FAIL,FAIL  levels: 2 to 3 buffers from the bypass to a sink,$(call RESET_TREE_RUN,reset_tree_uneven.def))
+	$(call expect,reset_tree_fanout,FAIL,reset_tree_leaf_6_out drives 9 pins,$(call RESET_TREE_RUN,reset_tree_fanout.def))
+	$(call expect,reset_tree_unreached,FAIL,FAIL  reach: 24 of 25 reset pins of clk through the tree,$(call RESET_TREE_RUN,reset_tree_unreached.def))
+	$(call expect,reset_tree_skew,FAIL,FAIL  skew between columns 0.650 ns of the last sink,$(call RESET_TREE_RUN,reset_tree_skew.def))
+	$(call expect,reset_tree_parasitics,FAIL,FAIL  cannot read the parasitics,$(call RESET_TREE_RUN,reset_tree_good.def,-spef $(CASES)/reset_tree_missing.spef))
+	$(call expect,reset_tree_none,FAIL,FAIL  no tree: no synchronizer register,$(call RESET_TREE_RUN,floorplan_good.def))
 
 # Landing gate on the flow's last stage
 flow-gate:
 	$(call layout_check,checks/flow_gate.tcl,-def $(FLOW_BUILD)/6_final.def -spef $(FLOW_BUILD)/6_final.spef -design $(DESIGN) -reports $(FLOW_BUILD)/reports,flow_gate)
+
+# Core reset release tree of the speed grade, on its routed layout and extracted wires. Revisions A
+# and B release the reset through repair buffers and have no such tree.
+RESET_TREE_DEF ?= $(FLOW_BUILD)/6_final.def
+RESET_TREE_SPEF ?= $(FLOW_BUILD)/6_final.spef
+.PHONY: check-reset-tree
+check-reset-tree:
+	$(call layout_check,checks/reset_tree.tcl,-def $(RESET_TREE_DEF) -spef $(RESET_TREE_SPEF) -design $(DESIGN),reset_tree)
