@@ -72,11 +72,11 @@ signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory handoff-b
 	$(MAKE) --no-print-directory handoff-b146
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
-	signoff run $(REVB_CONFIG) --out build/signoff_full_b || status=1; \
+	signoff run $(REVB_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b || status=1; \
-	signoff run $(GRADE_CONFIG) --out build/signoff_full_b146 || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b146 || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
 		check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 || status=1; \
 	exit $$status

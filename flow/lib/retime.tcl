@@ -76,10 +76,14 @@ puts $out [format "transport register to rotated_* pins: worst %.3f ns over %d e
 set transport_hold [find_timing_paths -path_delay min -corner fast -from $transport -to [get_ports rotated_*] -group_path_count 1000 -endpoint_path_count 1]
 puts $out [format "transport register to rotated_* pins, hold at the fast corner: worst %.3f ns" [worst_of $transport_hold]]
 
-# Core reset release
-set reset_setup [find_timing_paths -path_delay max -corner slow -from [get_cells clk_reset.release_sync.second_stage*] -group_path_count 1 -endpoint_path_count 1]
-set reset_hold [find_timing_paths -path_delay min -corner fast -from [get_cells clk_reset.release_sync.second_stage*] -group_path_count 1 -endpoint_path_count 1]
-puts $out [format "core reset release: recovery %.3f ns (slow), removal %.3f ns (fast)" [worst_of $reset_setup] [worst_of $reset_hold]]
+# Core reset release, the checks at asynchronous reset pins only
+set synchronizer [get_cells clk_reset.release_sync.second_stage*]
+foreach {check delay} {recovery max removal min} {
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -from $synchronizer -path_group asynchronous -group_path_count 1 -endpoint_path_count 1]
+        puts $out [format "core reset release: %s %.3f ns (%s)" $check [worst_of $paths] $corner]
+    }
+}
 close $out
 
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $::env(RETIME_REPORT).paths
