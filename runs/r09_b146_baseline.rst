@@ -64,7 +64,10 @@ The paths with no logic to upsize (row SG-3 of *Penola-DSC plan review*):
     256x32 read data to the table word register: worst 0.082 ns over 256 endpoints
     transport register to rotated_* pins: worst -0.065 ns over 272 endpoints
     transport register to rotated_* pins, hold at the fast corner: worst 0.146 ns
-    core reset release: recovery 0.158 ns (slow), removal 0.329 ns (fast)
+    core reset release: recovery 0.158 ns (slow)
+    core reset release: recovery 3.870 ns (fast)
+    core reset release: removal 0.980 ns (slow)
+    core reset release: removal 0.360 ns (fast)
 
 The core reset's worst recovery path runs from the synchronizer through 35
 repair buffers in series to ``lane[6]``'s delay buffer, 6.0 ns after the
@@ -109,7 +112,12 @@ model's and rotator's adders for speed and gave 111,402 cells (110,112 at
      - 63.4%
 
 Its worst routed paths are the transport registers to the ``rotated_*``
-pins (+0.252 ns) and the rotator's stage 4 (+0.429 ns). So synthesis for the
+pins (+0.252 ns) and the rotator's stage 4 (+0.429 ns). The table word
+register keeps +0.561 ns, and the core reset's recovery +0.717 ns at the slow
+corner, through 4 to 30 repair buffers. Sign-off's timing checks alone
+(``--only slack,clocks,electrical,sdc,constrained,exceptions``) passed on
+this layout with +0.118 ns of setup slack, on the transport register to
+``rotated_data[14]``, and +0.047 ns of hold at the fast corner. So synthesis for the
 new period closes the baseline's paths by itself, at no cost in area. The
 planned RTL changes are still made, because each removes a path that failed
 in the baseline and gives margin against sign-off, and they are judged
