@@ -84,3 +84,13 @@ reason = "the speed grade is revision B in revision A's outline with the same pi
 [[goal]]
 figure = "utilisation_pct"
 max = 65.0
+
+# Hand-off views committed under views/b146, held to those that make handoff-b146 has just built from
+# the routed layout
+[[rebuilt]]
+committed = "views/b146/*.lef"
+built = "build/penola_dsc_b146/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/b146/*.lib"
+built = "build/penola_dsc_b146/handoff/*.lib"
