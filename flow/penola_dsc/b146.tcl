@@ -7,3 +7,6 @@ dict lappend variant_steps placed flow/penola_dsc/reset_tree.tcl
 
 # Its buffers sized again once legalization and the clock tree have moved its registers
 dict lappend variant_steps clocked flow/penola_dsc/reset_tree_sizes.tcl
+
+# Slew after routing repaired again with more margin
+dict lappend variant_steps routed flow/penola_dsc/routed_slew.tcl
