@@ -109,3 +109,53 @@ Known weaknesses
   so the top must apply its own 5% to them.
 
 Nothing stands in ``signoff/pending``.
+
+Release 1.1 (not made)
+----------------------
+
+Release 1.1 is to add the speed grade B146, revision B with ``clk`` at
+146.29 MHz in the same outline and pins (*Penola-DSC specification, Speed
+grade B146*). It is not made yet. The grade's RTL (``eco/b146/rtl.patch``,
+r10), its core reset tree (r11) and its layout are in place, the own checks
+pass on it, and its whole sign-off run s08 passed every check but one: eight
+inputs of one net reach 1.027 ns of slew against 1.0 ns at the slow corner.
+That miss now stands in ``signoff/pending``. Not run for the grade: the release sign-off
+(``--release``), and ``make signoff`` and ``make handoff`` of all three from a
+clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade B146
+   * - RTL
+     - ``rtl/`` with ``eco/revision_b/rtl.patch`` and ``eco/b146/rtl.patch``
+   * - Testbench and reference model
+     - revision B's, unchanged
+   * - Sign-off configuration
+     - ``signoff/penola_dsc_b146.toml`` with the locked
+       ``signoff/penola_dsc_b146.limits.toml``
+   * - Committed views
+     - ``views/b146/``
+   * - Views from the routed layout
+     - ``make gds-b146``, ``make handoff-b146``, ``make views-b146``
+   * - Last whole sign-off run
+     - s08, ``SIGNOFF FAIL`` on electrical only, commit 0c54013
+
+Since release 1.0 the kit's extra DRC rules ran on revision A's final layout
+with no marker (s09). On revision B's final layout that run was ended by the
+system for memory after 8,609 s, with its main decks clean, and was not
+repeated.
+
+Known weaknesses added since release 1.0:
+
+* The rotator, the same RTL in all three, wraps to 0x8000 instead of
+  saturating to 0x7FFF for the spectrum value 0x8000 + j0x8000 in quadrant 2
+  with both table halves at 0xFE01 or more, which no quarter-wave table holds
+  (r10).
+* The grade keeps revision B's surviving mutants and adds one in the model's
+  rate fill after a positive rate saturation, which the locked testbench
+  cannot reach (r10).
+* The flow's slew repair after routing aims at the limit over the slow
+  corner's capacitance scale, which does not cover a long net whose
+  resistance also grows (s08).

@@ -297,6 +297,50 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.271
      - 63.5%
+   * - r09 revision B's release layout at 6.836 ns
+     - daae335
+     - 5,233.9 x 1,164.2
+     - timing only (no new layout)
+     - -0.392
+     - -21.461
+     - +0.064
+     -
+     -
+     - 2.271
+     - 63.5%
+   * - r09 trial, revision B's RTL at 6.836 ns
+     - daae335
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.252
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 2.267
+     - 63.4%
+   * - r10 and r11 speed grade B146, first layout
+     - 696003b
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.299
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2.275
+     - 63.5%
+   * - s08 sign-off of the speed grade B146
+     - 0c54013
+     - 5,233.9 x 1,164.2
+     - full sign-off, FAIL (electrical, listed)
+     - +0.205
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.275
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -318,3 +362,8 @@ Records:
 - ``s06_extra_drc_rules.rst``: the kit's extra DRC rules on revision A's layout r04
 - ``s07_release_runs.rst``: release sign-off of both revisions
 - ``cell_counts.rst``: cells and area by unit of both revisions' synthesis
+- ``r09_b146_baseline.rst``: revision B at the speed grade's period, before any change
+- ``r10_b146_rtl.rst``: the speed grade's RTL changes
+- ``r11_b146_reset_tree.rst``: the core reset release tree of the speed grade
+- ``s08_b146_signoff.rst``: whole sign-off of the speed grade B146
+- ``s09_extra_drc_final.rst``: the kit's extra DRC rules on the final layouts of revisions A and B

@@ -8,7 +8,9 @@ integer delay, and rotates the returning spectra by a phase slope that corrects
 the rest of the delay. It holds about 104,000 synthesized cells and 16 SRAMs in
 a 4.5:1 strip. Revision B, the final RTL drop, adds a delay acceleration and a
 phase offset to every lane in the same outline, pins, macro placement and power
-grid. Both revisions are delivered.
+grid. Both revisions are delivered. The speed grade B146 is revision B with the
+core clock at 146.29 MHz, for stations that sample at 256 MSps, in the same
+outline and pins.
 
 ![Routed revision A](doc/layout.png)
 
@@ -35,6 +37,16 @@ figure as in s07, and every own check passed after each. The kit's extra DRC rul
 revision A (no marker, s06), and the density rules were not run. The release
 notes, with the known weaknesses, are in `doc/release.rst`.
 
+The speed grade B146 (`eco/b146/`, `make gds-b146`) has its RTL changes,
+its core reset tree and its layout in the frozen outline, and its whole
+sign-off run s08 gave `SIGNOFF FAIL penola_dsc_b146 (not signed off): 30 passed; failed: electrical`. One class stays open in
+`signoff/pending`: eight inputs of one net round lane 7's delay buffer reach
+1.027 ns of slew against the 1.0 ns limit at the slow corner. The grade is
+therefore not signed off, and release 1.1 is not made: its release sign-off
+run and the `make signoff` of all three from a clean checkout were not run.
+The kit's extra DRC rules passed on revision A's final layout (s09); on
+revision B's the run was stopped by the system for memory and not repeated.
+
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
 5,254.1 x 1,186.9 um, and the locked limits hold the die area to it.
@@ -44,23 +56,24 @@ still rebuilds from its own files.
 
 ## Targets
 
-| Target (the specification's) | Revision A | Revision B |
-|---|---|---|
-| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.771 ns (func), +4.123 ns (shift), s07 | +0.668 ns (func), +4.645 ns (shift), s07 |
-| Hold 50 ps, fast corner | hold slack +0.036 ns, s07 | +0.044 ns, s07 |
-| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.165 ns, s07 | pass, spread 0.144 ns, s07 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s07 |
-| A frame per 256 cycles on each lane | 256 cycles, s07 | 256 cycles, s07 |
-| Maximum transition 1.0 ns | electrical passes, s07 | electrical passes, s07 (failed in s05, fixed) |
-| Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 |
-| Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check |
-| About 106,000 cells | 104,437 synthesized, s07 | 110,112 synthesized, s07 |
-| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules on r04 only, s06) | 0 markers, LVS clean, s07 |
-| Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) |
-| Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 |
+| Target (the specification's) | Revision A | Revision B | Speed grade B146 |
+|---|---|---|---|
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.771 ns (func), +4.123 ns (shift), s07 | +0.668 ns (func), +4.645 ns (shift), s07 | clk at 146.29 MHz: +0.205 ns (func), +3.105 ns (shift), s08 |
+| Hold 50 ps, fast corner | hold slack +0.036 ns, s07 | +0.044 ns, s07 | +0.061 ns, s08 |
+| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.165 ns, s07 | pass, spread 0.144 ns, s07 | pass, spread 0.089 ns, s08 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s08 |
+| A frame per 256 cycles on each lane | 256 cycles, s07 | 256 cycles, s07 | 256 cycles, s08 |
+| Maximum transition 1.0 ns | electrical passes, s07 | electrical passes, s07 (failed in s05, fixed) | open: 8 pins at 1.027 ns, s08 (in `signoff/pending`) |
+| Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 | 0.160%, s08 |
+| Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check | 63.53%, s08 and own check |
+| About 106,000 cells | 104,437 synthesized, s07 | 110,112 synthesized, s07 | 111,674 synthesized, r10 |
+| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 | 0 markers, LVS clean, s08 |
+| Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) | 0 changes in ports, pins, pin order, outline (s08); macros and supply shapes equal (own check) |
+| Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 | 1.755 ns slow, 0.763 ns fast, s08 |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
-recorded figures of both revisions (`penola_dsc` and `penola_dsc_b`).
+recorded figures of both revisions and the grade (`penola_dsc`, `penola_dsc_b`
+and `penola_dsc_b146`).
 
 ## Use
 
@@ -68,7 +81,8 @@ The test command, which CI runs on every landing:
 
     make ci
 
-For each revision in turn it runs the reference model's self-test, the
+For revisions A and B and the speed grade side by side, each in its own
+order and log in `build/ci/`, it runs the reference model's self-test, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
 at full size through detailed routing and GDS, a gate on the flow's last
 stage (placement, supplies, slack, slew against the slow corner's RC and
@@ -76,15 +90,17 @@ router markers), the equivalence proof of the routed netlist against the RTL,
 the sign-off command's early check on the placed design, and the project's
 own checks of the floorplan, scan shift and reset X. For revision B it also
 holds macros, outline and every supply shape to revision A's routed layout
-and its utilization to 65%. The own checks' bad inputs are run once.
+and its utilization to 65%, and the grade's the same and its core reset tree.
+The own checks' bad inputs are run once.
 
 Other targets: `make bench` and `make bench-4state` (testbench),
 `make model` (Murphi models of the frame scheduler, outside CI), `make synth`
 to `make gds` (one per stage), the same for revision B with a `-b` suffix
-(`make gds-b`, `make bench-b`), `make handoff` and `make handoff-b` (the
+(`make gds-b`, `make bench-b`) and for the grade with `-b146`, `make handoff`, `make handoff-b` and `make handoff-b146` (the
 views for the chip's top, see `doc/integration.rst`), `make views` to renew
-the committed views, and `make signoff` (the whole sign-off of both
-revisions and the own checks).
+the committed views, `make retime` (a routed database under other constraints), `make extra-drc`
+and `make extra-drc-b` (the kit's extra DRC rules, hours on one core), and
+`make signoff` (the whole sign-off of the three and the own checks).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools named in `tools/README.rst`. Only `SIGNOFF PASS` is signed off.
@@ -96,7 +112,7 @@ the tools named in `tools/README.rst`. Only `SIGNOFF PASS` is signed off.
 | `rtl/` | Verilog of revision A, one module per file, top `penola_dsc` |
 | `tb/` | self-checking testbench with its twelve runs |
 | `model/` | Python reference model and the Murphi models |
-| `eco/` | revision B as patches to the RTL, bench and model, and its make rules |
+| `eco/` | revision B as patches to the RTL, bench and model, the speed grade B146 as a patch on revision B's RTL, and their make rules |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Tcl flow by stage, with the block's setup, floorplan, power grid, clock and ECO files, and the hand-off |
 | `checks/` | the project's own checks, with bad inputs in `tests/cases/checks/` |
