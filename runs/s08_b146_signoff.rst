@@ -85,3 +85,11 @@ keeps lane 7's reader registers south of the macro, or failing that an ECO
 repeater on the net; neither was run, for lack of time, so the grade is not
 signed off. Not run either: the release sign-off (``--release``) and
 ``make signoff`` of all three from a clean checkout.
+
+With the row in ``signoff/pending``, ``--only electrical`` on the same layout
+reads the miss as open:
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 193 s
+    SIGNOFF PARTIAL penola_dsc_b146 (not signed off): 0 passed; open: electrical; ...
