@@ -3,6 +3,8 @@
 source flow/lib/common.tcl
 load_stage 2_floorplan
 
+run_variant_steps placing
+
 # A first placement gives the registers' places for the chains.
 global_placement -density $place_density -skip_io
 source flow/lib/scan_stitch.tcl

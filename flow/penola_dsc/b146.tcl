@@ -8,5 +8,8 @@ dict lappend variant_steps placed flow/penola_dsc/reset_tree.tcl
 # Its buffers sized again once legalization and the clock tree have moved its registers
 dict lappend variant_steps clocked flow/penola_dsc/reset_tree_sizes.tcl
 
-# Slew after routing repaired again with more margin
-dict lappend variant_steps routed flow/penola_dsc/routed_slew.tcl
+# Routed repair again with margins for sign-off's slow corner
+dict lappend variant_steps routed flow/penola_dsc/routed_margins.tcl
+
+# Lane 7's band north of its delay buffer kept for the input stage
+dict lappend variant_steps placing flow/penola_dsc/lane7_north_band.tcl
