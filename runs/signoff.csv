@@ -39,17 +39,17 @@ penola_dsc_b146,bench_frame_cycles,256
 penola_dsc_b146,bench_lane_latency_spread_cycles,0
 penola_dsc_b146,bench_lane_spectrum_skew,4
 penola_dsc_b146,bench_spectrum_latency_cycles,7
-penola_dsc_b146,cell_area_um2,2.27478e+06
+penola_dsc_b146,cell_area_um2,2.27261e+06
 penola_dsc_b146,core_area_um2,6.09354e+06
 penola_dsc_b146,die_area_um2,6.23617e+06
 penola_dsc_b146,excepted_endpoints,1392
 penola_dsc_b146,exceptions,12
-penola_dsc_b146,hold_slack_ns,0.061086
+penola_dsc_b146,hold_slack_ns,0.028781
 penola_dsc_b146,max_delays_ns,6.83594
 penola_dsc_b146,multicycles,3
 penola_dsc_b146,period_ns,6.83594
-penola_dsc_b146,power_mw,178.475
-penola_dsc_b146,setup_slack_ns,0.20525
+penola_dsc_b146,power_mw,178.806
+penola_dsc_b146,setup_slack_ns,0.178229
 penola_dsc_b146,synth_cells,111658
 penola_dsc_b146,timed_endpoints,112706
-penola_dsc_b146,wire_length_um,8.22607e+06
+penola_dsc_b146,wire_length_um,7.84244e+06
