@@ -67,10 +67,13 @@ power-sources: gds
 # checks that it does not make. B's and the grade's grids are held to A's, so the feed points of A's
 # drop analysis serve all three.
 .PHONY: signoff
+# The hand-off steps of a revision are separate sessions of the timer, a few GB each, so they run
+# side by side.
+HANDOFF_JOBS ?= 4
 signoff: gds gds-b gds-b146 power-sources
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-b
-	$(MAKE) --no-print-directory handoff-b146
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b146
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
