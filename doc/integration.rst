@@ -625,13 +625,13 @@ Speed grade B146
 The speed grade B146 is revision B with ``clk`` at 146.29 MHz (6.8359375 ns),
 for stations that sample at 256 MSps. Its outline, pins, pin order, macros,
 supply pins and grid are revision A's, which its sign-off configuration and
-the project's own check hold (s08), so the top changes only its clock and
+the project's own check hold (s10), so the top changes only its clock and
 takes the grade's views and SDCs. Its port budgets keep revision B's values in
 ns against the new period (*Penola-DSC specification, Speed grade B146*). The
 views come from ``make handoff-b146`` into ``build/penola_dsc_b146/handoff/``,
 and the committed LEF and Liberty are in ``views/b146/``.
 
-Figures of the grade's whole sign-off run s08 (*grade run* below) and of
+Figures of the grade's whole sign-off run s10 (*grade run* below) and of
 ``make handoff-b146`` and ``make handoff-compare`` on the same final files
 (*hand-off B146*):
 
@@ -643,20 +643,21 @@ Figures of the grade's whole sign-off run s08 (*grade run* below) and of
    * - ``clk`` period
      - 6.8359375 ns (146.29 MHz); ``pclk`` 20 ns, scan shift 40 ns as before
    * - Mean ``clk`` insertion, slow, typical and fast (grade run)
-     - 1.755, 1.124 and 0.763 ns
+     - 1.831, 1.184 and 0.813 ns
    * - Spread of the port registers' ``clk`` arrival about the mean, slow corner (grade run)
-     - 0.089 ns
+     - 0.085 ns
    * - Power on the bench's workload at 146.29 MHz (grade run)
-     - 178.5 mW
+     - 178.8 mW
    * - Static drop, VDD and VSS (grade run)
-     - 0.160% and 0.106%
+     - 0.138% and 0.145%
    * - Utilization (grade run, own check)
-     - 63.53% (the specification's limit is 65%)
+     - 63.50% (the specification's limit is 65%)
    * - Core reset release
      - a balanced tree of 12 buffer levels from the synchronizer to all 18,358
-       ``clk`` registers, spread 0.098 ns between lane columns (r11)
+       ``clk`` registers, spread 0.058 ns between lane columns (own check on
+       the layout of s10)
    * - Timing models against the block (hand-off B146)
-     - every port's worst slack within 0.019 ns, the model at most 0.014 ns
+     - every port's worst slack within 0.009 ns, the model at most 0.005 ns
        optimistic, over setup and hold at all three corners
 
 The hand-off SDCs of the grade read back on its hand-off netlist and SPEF with

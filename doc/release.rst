@@ -115,13 +115,15 @@ Release 1.1 (not made)
 
 Release 1.1 is to add the speed grade B146, revision B with ``clk`` at
 146.29 MHz in the same outline and pins (*Penola-DSC specification, Speed
-grade B146*). It is not made yet. The grade's RTL (``eco/b146/rtl.patch``,
-r10), its core reset tree (r11) and its layout are in place, the own checks
-pass on it, and its whole sign-off run s08 passed every check but one: eight
-inputs of one net reach 1.027 ns of slew against 1.0 ns at the slow corner.
-That miss now stands in ``signoff/pending``. Not run for the grade: the release sign-off
-(``--release``), and ``make signoff`` and ``make handoff`` of all three from a
-clean checkout.
+grade B146*). The grade's RTL (``eco/b146/rtl.patch``, r10), its core reset
+tree (r11) and its layout (r12) are in place, and the grade is signed off.
+Its whole sign-off run s10 gave ``SIGNOFF PASS penola_dsc_b146: 31 passed``,
+and the release run s11 (``--release``, commit 9abd55d) gave ``SIGNOFF PASS
+penola_dsc_b146: 32 passed`` with every figure matching the record. The own
+checks pass on the layout, and revisions A and B, rebuilt with the grade's
+changes to the shared scripts, give the DEF and netlist of release 1.0 byte
+for byte. The release is not made, because ``make signoff`` and ``make
+handoff`` of all three from a clean checkout have not run to their end.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +141,12 @@ clean checkout.
      - ``views/b146/``
    * - Views from the routed layout
      - ``make gds-b146``, ``make handoff-b146``, ``make views-b146``
-   * - Last whole sign-off run
-     - s08, ``SIGNOFF FAIL`` on electrical only, commit 0c54013
+   * - Whole and release sign-off runs
+     - s10 (commit aa3b5ed) and s11 (commit 9abd55d), both ``SIGNOFF PASS``
 
-Since release 1.0 the kit's extra DRC rules ran on revision A's final layout
-with no marker (s09). On revision B's final layout that run was ended by the
-system for memory after 8,609 s, with its main decks clean, and was not
-repeated.
+Since release 1.0 the kit's extra DRC rules ran on the final layouts of
+revision A (no marker, s09) and revision B (see s10). The density rules were
+not run.
 
 Known weaknesses added since release 1.0:
 
@@ -156,6 +157,16 @@ Known weaknesses added since release 1.0:
 * The grade keeps revision B's surviving mutants and adds one in the model's
   rate fill after a positive rate saturation, which the locked testbench
   cannot reach (r10).
-* The flow's slew repair after routing aims at the limit over the slow
-  corner's capacitance scale, which does not cover a long net whose
-  resistance also grows (s08).
+* The flow's own extraction reads long nets behind small drivers lower than
+  sign-off does. The grade's last repair after routing aims at 0.35 ns of
+  setup slack and 0.85 ns of slew to cover it (r12), which revisions A and B
+  do not. On the failing net of s08 the flow read 0.06 pF of wire where
+  sign-off read 0.33 pF, and the cause was not found.
+* The grade's fast-corner hold slack is +0.029 ns, at an SRAM data input
+  (s10), the smallest of the three designs.
+* Only the grade keeps the band north of lane 7's delay buffer clear (r12).
+  Revision B's release layout has 30 of lane 7's 64 capture registers and 19
+  of its reader registers there, and 143 nets routed over 0.5 mm longer than
+  their half-perimeter (worst 2.6 mm). It passes sign-off (s07), but the
+  margins of such nets were not looked at. Revision A has 6 capture registers
+  there and 55 such nets (worst 0.85 mm).

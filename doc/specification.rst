@@ -852,3 +852,13 @@ the grade's netlist with the grade's constraints
 (``constraints/penola_dsc_b146.*.sdc``) and a variant file of settings and
 added steps (``flow/penola_dsc/b146.tcl``), in a build folder of its own.
 Revisions A and B are built as before.
+
+Two of the added steps come from the grade's first sign-off. Lane 7's delay
+buffer is the end macro of the lower row, and lane 6's buffer closes the band
+north of it, so a net between that band and the buffer's pins must go round
+both macros. The grade keeps that band free of cells by a placement blockage,
+except for a strip of eight rows along the north edge for the port buffers
+and first registers of lane 7's sample inputs. The second repair after
+routing aims at 0.35 ns of setup slack and a slew of 0.85 ns on the flow's
+nominal extraction, because sign-off's slow corner reads long nets behind
+small drivers up to 0.31 ns slower (r12).

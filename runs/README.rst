@@ -341,6 +341,61 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.275
      - 63.5%
+   * - r12 trial, lane 7's read side in a region south of its buffer (dropped)
+     - not committed
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.043
+     - 0
+     - +0.032
+     - not recorded (3,646 tracks over capacity after repair)
+     - 0
+     - not recorded
+     - 63.7%
+   * - r12 lane 7's north band blocked
+     - not committed (aa3b5ed without the setup margin)
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.112
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.273
+     - 63.5%
+   * - r12 band and routed setup margin
+     - aa3b5ed
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.444
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 2.273
+     - 63.5%
+   * - s10 sign-off of the speed grade B146
+     - aa3b5ed
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.178
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 2.273
+     - 63.5%
+   * - s11 release sign-off of the speed grade B146
+     - 9abd55d (same layout)
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.178
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 2.273
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -367,3 +422,5 @@ Records:
 - ``r11_b146_reset_tree.rst``: the core reset release tree of the speed grade
 - ``s08_b146_signoff.rst``: whole sign-off of the speed grade B146
 - ``s09_extra_drc_final.rst``: the kit's extra DRC rules on the final layouts of revisions A and B
+- ``r12_b146_lane7_band.rst``: lane 7's north band kept clear, and routed margins for the slow corner
+- ``s10_b146_release.rst``: whole (s10) and release (s11) sign-off of the speed grade B146, and revision B's extra DRC rules

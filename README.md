@@ -38,14 +38,18 @@ revision A (no marker, s06), and the density rules were not run. The release
 notes, with the known weaknesses, are in `doc/release.rst`.
 
 The speed grade B146 (`eco/b146/`, `make gds-b146`) has its RTL changes,
-its core reset tree and its layout in the frozen outline, and its whole
-sign-off run s08 gave `SIGNOFF FAIL penola_dsc_b146 (not signed off): 30 passed; failed: electrical`. One class stays open in
-`signoff/pending`: eight inputs of one net round lane 7's delay buffer reach
-1.027 ns of slew against the 1.0 ns limit at the slow corner. The grade is
-therefore not signed off, and release 1.1 is not made: its release sign-off
-run and the `make signoff` of all three from a clean checkout were not run.
-The kit's extra DRC rules passed on revision A's final layout (s09); on
-revision B's the run was stopped by the system for memory and not repeated.
+its core reset tree and its layout in the frozen outline, and it is signed
+off. Its whole sign-off run s10 gave `SIGNOFF PASS penola_dsc_b146: 31 passed`
+and recorded its figures, and the release run s11 (`--release`, commit
+9abd55d) gave `SIGNOFF PASS penola_dsc_b146: 32 passed` with the record
+matching. The first sign-off (s08) had failed on the slew of one net round
+lane 7's delay buffer. The fix keeps the band north of that buffer clear of
+cells and gives the last repair after routing more margin (r12). Release 1.1
+is not made yet, because `make signoff` and `make handoff` of all three from a
+clean checkout have not run to their end. One was started and then stopped,
+so that the release run had the machine's memory to itself. The
+kit's extra DRC rules passed on the final layouts of revisions A and B (s09,
+and for B the repeat in s10).
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
@@ -58,18 +62,18 @@ still rebuilds from its own files.
 
 | Target (the specification's) | Revision A | Revision B | Speed grade B146 |
 |---|---|---|---|
-| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.771 ns (func), +4.123 ns (shift), s07 | +0.668 ns (func), +4.645 ns (shift), s07 | clk at 146.29 MHz: +0.205 ns (func), +3.105 ns (shift), s08 |
-| Hold 50 ps, fast corner | hold slack +0.036 ns, s07 | +0.044 ns, s07 | +0.061 ns, s08 |
-| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.165 ns, s07 | pass, spread 0.144 ns, s07 | pass, spread 0.089 ns, s08 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s08 |
-| A frame per 256 cycles on each lane | 256 cycles, s07 | 256 cycles, s07 | 256 cycles, s08 |
-| Maximum transition 1.0 ns | electrical passes, s07 | electrical passes, s07 (failed in s05, fixed) | open: 8 pins at 1.027 ns, s08 (in `signoff/pending`) |
-| Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 | 0.160%, s08 |
-| Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check | 63.53%, s08 and own check |
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.771 ns (func), +4.123 ns (shift), s07 | +0.668 ns (func), +4.645 ns (shift), s07 | clk at 146.29 MHz: +0.178 ns (func), +3.386 ns (shift), s10 |
+| Hold 50 ps, fast corner | hold slack +0.036 ns, s07 | +0.044 ns, s07 | +0.029 ns, s10 |
+| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.165 ns, s07 | pass, spread 0.144 ns, s07 | pass, spread 0.085 ns, s10 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s10 |
+| A frame per 256 cycles on each lane | 256 cycles, s07 | 256 cycles, s07 | 256 cycles, s10 |
+| Maximum transition 1.0 ns | electrical passes, s07 | electrical passes, s07 (failed in s05, fixed) | electrical passes, worst 0.869 ns, s10 (failed in s08, fixed in r12) |
+| Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 | 0.145%, s10 |
+| Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check | 63.50%, s10 and own check |
 | About 106,000 cells | 104,437 synthesized, s07 | 110,112 synthesized, s07 | 111,674 synthesized, r10 |
-| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 | 0 markers, LVS clean, s08 |
-| Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) | 0 changes in ports, pins, pin order, outline (s08); macros and supply shapes equal (own check) |
-| Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 | 1.755 ns slow, 0.763 ns fast, s08 |
+| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 | 0 markers, LVS clean, s10 |
+| Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) | 0 changes in ports, pins, pin order, outline (s10); macros and supply shapes equal (own check) |
+| Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 | 1.831 ns slow, 0.813 ns fast, s10 |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
 recorded figures of both revisions and the grade (`penola_dsc`, `penola_dsc_b`
