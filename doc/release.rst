@@ -145,8 +145,8 @@ handoff`` of all three from a clean checkout have not run to their end.
      - s10 (commit aa3b5ed) and s11 (commit 9abd55d), both ``SIGNOFF PASS``
 
 Since release 1.0 the kit's extra DRC rules ran on the final layouts of
-revision A (no marker, s09) and revision B (see s10). The density rules were
-not run.
+revision A (s09) and revision B (s10), each with no marker. The density
+rules were not run.
 
 Known weaknesses added since release 1.0:
 

@@ -89,3 +89,21 @@ with only the extra DRC run beside it:
 Every figure equals s10's, and the record check compared them with
 ``runs/signoff.csv``. Not run: ``make signoff`` and ``make handoff`` of all
 three designs from a clean checkout, which release 1.1 still needs.
+
+Extra DRC rules on revision B
+-----------------------------
+
+``make extra-drc-b`` ran the kit's extra DRC rules on a copy of revision B's
+final layout (DEF sha256 2ba8dee4, the layout of release 1.0) on one core,
+with its own configuration and output folder, beside the runs above:
+
+::
+
+    PASS  drc          3 of 3 items passed, 18806 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The extra-rule deck alone took 15,717 s and 11.6 GB, with 0 markers. The
+first try (s09) had been ended by the system for memory. Revisions A and B
+have now passed the extra rules on their final layouts, and the density rules
+were not run on either.

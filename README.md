@@ -33,9 +33,11 @@ revision B's macros and every supply shape equal revision A's. Nothing stands
 in the pending list. `make signoff` from a clean checkout of commit 018ce2e
 rebuilt both layouts byte for byte, built both revisions' hand-off views
 (the committed ones matched), and gave `SIGNOFF PASS` for both with every
-figure as in s07, and every own check passed after each. The kit's extra DRC rules ran only on an earlier layout of
-revision A (no marker, s06), and the density rules were not run. The release
-notes, with the known weaknesses, are in `doc/release.rst`.
+figure as in s07, and every own check passed after each. At the release the
+kit's extra DRC rules had run only on an earlier layout of revision A (no
+marker, s06). They have since passed on the final layouts of both revisions
+(s09 for A, s10 for B), and the density rules were not run. The release notes,
+with the known weaknesses, are in `doc/release.rst`.
 
 The speed grade B146 (`eco/b146/`, `make gds-b146`) has its RTL changes,
 its core reset tree and its layout in the frozen outline, and it is signed
@@ -47,9 +49,7 @@ lane 7's delay buffer. The fix keeps the band north of that buffer clear of
 cells and gives the last repair after routing more margin (r12). Release 1.1
 is not made yet, because `make signoff` and `make handoff` of all three from a
 clean checkout have not run to their end. One was started and then stopped,
-so that the release run had the machine's memory to itself. The
-kit's extra DRC rules passed on the final layouts of revisions A and B (s09,
-and for B the repeat in s10).
+so that the release run had the machine's memory to itself.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
@@ -71,7 +71,7 @@ still rebuilds from its own files.
 | Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 | 0.145%, s10 |
 | Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check | 63.50%, s10 and own check |
 | About 106,000 cells | 104,437 synthesized, s07 | 110,112 synthesized, s07 | 111,674 synthesized, r10 |
-| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 | 0 markers, LVS clean, s10 |
+| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 (extra rules: 0 markers, s10) | 0 markers, LVS clean, s10 |
 | Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) | 0 changes in ports, pins, pin order, outline (s10); macros and supply shapes equal (own check) |
 | Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 | 1.831 ns slow, 0.813 ns fast, s10 |
 
