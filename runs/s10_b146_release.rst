@@ -87,8 +87,16 @@ with only the extra DRC run beside it:
     SIGNOFF PASS penola_dsc_b146: 32 passed; not applicable: levels, faults
 
 Every figure equals s10's, and the record check compared them with
-``runs/signoff.csv``. Not run: ``make signoff`` and ``make handoff`` of all
-three designs from a clean checkout, which release 1.1 still needs.
+``runs/signoff.csv``.
+
+The stopped ``make signoff`` (``HANDOFF_JOBS=2``) ran on a clean clone of
+commit 9abd55d. Before it was stopped it had rebuilt all three layouts: DEF
+sha256 c56d05cd (A) and 2ba8dee4 (B), as in release 1.0, and 82ad40df for
+the grade, the layout that s10 and s11 judged. It had also built revision A's
+hand-off views in 18 minutes, with LEF and Liberty equal to ``views/a``. It
+was stopped in revision B's hand-off, so none of its sign-off runs or own
+checks ran. A whole ``make signoff`` and ``make handoff`` of all three from a
+clean checkout, which release 1.1 still needs, were not run.
 
 Extra DRC rules on revision B
 -----------------------------
