@@ -6,9 +6,14 @@ THREADS ?= 8
 SYNTH_TOOL ?= gatesyn
 SYNTH_RUN = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
-# Place and route: one script per stage, in OpenROAD's Tcl
+# Place and route: one script per stage, in OpenROAD's Tcl, with the tool's own commands
+# behind the procedures of PNR_COMMANDS
 PNR_TOOL ?= laypnr
-PNR_RUN = THREADS=$(THREADS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+PNR_COMMANDS = tools/pnr_commands.tcl
+PNR_RUN = PNR_COMMANDS=$(PNR_COMMANDS) THREADS=$(THREADS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+
+# Lines of the synthesis log worth printing: cells, area and the timing estimate (FLOW-040)
+SYNTH_SUMMARY = grep -E 'FLOW-040|^cells|^area'
 
 # Pictures (the router's database is not readable by OpenROAD, so they go by DEF)
 OPENROAD ?= openroad
