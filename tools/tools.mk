@@ -9,8 +9,9 @@ SYNTH_RUN = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 # Place and route: one script per stage, in OpenROAD's Tcl, with the tool's own commands
 # behind the procedures of PNR_COMMANDS
 PNR_TOOL ?= laypnr
-PNR_COMMANDS = tools/pnr_commands.tcl
-PNR_RUN = PNR_COMMANDS=$(PNR_COMMANDS) THREADS=$(THREADS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+# Exported, because the hand-off's OpenROAD sessions share the flow's common script
+export PNR_COMMANDS = tools/pnr_commands.tcl
+PNR_RUN = THREADS=$(THREADS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 
 # Lines of the synthesis log worth printing: cells, area and the timing estimate (FLOW-040)
 SYNTH_SUMMARY = grep -E 'FLOW-040|^cells|^area'
