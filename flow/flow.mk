@@ -15,7 +15,7 @@ VARIANT_FILES ?=
 SDC_NAME ?= $(DESIGN)
 FUNC_SDC = constraints/$(SDC_NAME).func.sdc
 SDC_FILES = $(wildcard constraints/$(SDC_NAME).*.sdc)
-FLOW_LIB = flow/lib/common.tcl flow/$(DESIGN)/setup.tcl $(VARIANT_FILES)
+FLOW_LIB = flow/lib/common.tcl $(PNR_COMMANDS) flow/$(DESIGN)/setup.tcl $(VARIANT_FILES)
 export FLOW_VARIANT
 LOGS = $(FLOW_BUILD)/logs
 
@@ -46,7 +46,7 @@ $(FLOW_BUILD)/1_synth.sum: FORCE
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
 	$(SYNTH_RUN) $(DESIGN) $(FLOW_BUILD) $(FUNC_SDC) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@grep -E 'FLOW-040|^cells|^area' $(LOGS)/1_synth.log
+	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
 	@mkdir -p $(FLOW_BUILD)/reports
 	python3 flow/lib/cell_counts.py $@ 8 $(UNIT_LIBERTY) > $(FLOW_BUILD)/reports/1_synth.units.txt
 

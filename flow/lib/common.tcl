@@ -5,6 +5,7 @@ set results $::env(FLOW_BUILD)
 set reports $results/reports
 file mkdir $reports
 source flow/$design_name/setup.tcl
+source $::env(PNR_COMMANDS)
 set_thread_count $::env(THREADS)
 
 proc read_views {} {

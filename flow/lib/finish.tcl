@@ -10,7 +10,7 @@ load_stage 5_2_route
 write_verilog $results/6_final.v
 save_stage 6_final
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timer $extraction_rules
 write_spef $results/6_final.spef
 source flow/lib/report.tcl
 report_stage 6_final

@@ -27,7 +27,7 @@ if {$antenna_nets > 0} {
 set_max_transition [expr {1.0 / 1.12}] [current_design]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} -hold_margin 0.03
+repair_on_extracted_wires $extraction_rules -hold_margin 0.03
 set_case_analysis 0 $test_ports
 run_variant_steps routed
 

@@ -7,9 +7,8 @@
 # choose its own spacing it builds 9 to 10 levels and about half of that delay (run r05).
 # Skew is bounded, or the builder spends it on timing and the port registers drift from the
 # mean arrival that the port budgets count from.
-clock_tree_synthesis \
+clock_trees_bounded $cts_max_skew \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -7,7 +7,7 @@
 set core_sites 10904
 set core_rows 308
 set core_space {11.34 11.34 10.08 10.08}
-initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space $core_space
+floorplan_rows_sites CoreSite $core_rows $core_sites $core_space
 
 # Tracks
 # Metal1 to Metal5 on the cells' own grid, which the platform's tracks miss.

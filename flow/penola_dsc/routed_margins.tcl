@@ -7,6 +7,5 @@
 # (run r12). The repair runs again with 0.85 ns as the slew limit and 0.35 ns of setup margin.
 set_max_transition 0.85 [current_design]
 unset_case_analysis $test_ports
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} \
-    -setup_margin 0.35 -hold_margin 0.03
+repair_on_extracted_wires $extraction_rules -setup_margin 0.35 -hold_margin 0.03
 set_case_analysis 0 $test_ports
