@@ -24,6 +24,7 @@ if {$antenna_nets > 0} {
 # repaired (run r06).
 # The extraction here is nominal, while sign-off times the slow corner with 1.12 times its
 # capacitance, so the repairs aim under the 1.0 ns slew limit divided by that factor (run s05).
+# Sign-off also reads about twice this extraction's wire resistance on long nets (run r12).
 set_max_transition [expr {1.0 / 1.12}] [current_design]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
