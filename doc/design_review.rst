@@ -268,3 +268,57 @@ states.
        checked after any such skew.
      - the flow's and sign-off's timing of both paths on the grade's routed
        layout, with the spread of the port registers' clock arrival
+
+The grade departs from the plan in one place: the rotator is not rebalanced
+(see *Penola-DSC specification, Speed grade B146*). No RTL was written for
+it, and the departure was reviewed after the grade's sign-off by a reviewer
+who had no part in the grade, with the requirements, the plan, the RTL, the
+run records and the sign-off results of run s10. The review found no serious
+fault. On the signed-off layout every stage of the phase path keeps at least
++0.49 ns at the slow corner in every lane, the rotator's fast-corner hold is
+at least +0.100 ns, and the spectrum latency is 7 cycles in every lane. Its
+minor findings are rows SG-4 to SG-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-4
+     - The records did not carry the decision. The specification credited
+       stages 3 and 5 with +0.76 and +0.51 ns to run r09, which holds only
+       stage 4's +0.429 ns. The area of the two rebalanced variants (11,600
+       and 19,200 um2) read as a reason, though both fit in the 0.0915 mm2
+       left under 65%. Run r09 said that every planned RTL change was made.
+     - minor
+     - The specification and runs r09 and r10 were corrected. The decision
+       rests on timing, since the plan backs every RTL change with a failing
+       path and no rotator path fails at the grade's period.
+     - the phase path's slack by stage at sign-off in run s10 (table word
+       +0.496, stage 3 +0.635, stage 4 +0.611, stage 5 +0.755 ns)
+   * - SG-5
+     - The transport registers are not at the east edge. In the grade 235
+       of 272 lie west of x = 5,000 um, near their own lane's rotator.
+       ``transport.rotated_data[19]`` is at x = 613 um, so its pin at
+       x = 5,254 um is 4.64 mm away, inside the 2.69 ns output budget, the
+       tightest one. Revisions A and B place 231 and 213 of them the same
+       way.
+     - minor
+     - The specification now describes the placement as it is. Every layout
+       meets the budget at sign-off, so no layout was changed. A placement
+       region for the transport registers is left for the next layout
+       change.
+     - sign-off's output budget on ``rotated_data[19]``, +0.457 ns (s10),
+       and the timing-model comparison of the hand-off
+   * - SG-6
+     - SG-3 keeps the table word register at the macro's pins, but no flow
+       step holds it there. ``lane[0].lane_unit.table_lookup.word[24]`` is
+       placed at x = 1,408 um, 862 um east of lane 0's 256x32 macro.
+     - minor
+     - None in this layout, since the bit keeps +0.582 ns at sign-off. The
+       same placement region as in SG-5 is left for the next layout change.
+     - the table word's slack at sign-off, +0.496 ns worst (lane 1, s10)

@@ -315,7 +315,7 @@ Stage  Unit                Work
 3      ``sine_table``      quadrant fold to a signed 17-bit cosine and sine
 4      ``rotator``         first multiply stage, partial sums of the products
 5      ``rotator``         second stage, join, round and saturate to 16 bits
-6      transport register  at the east edge, drives ``rotated_*``
+6      transport register  meant for the east edge, drives ``rotated_*``
 =====  ==================  =====================================================
 
 A channel sampled at edge ``t`` is therefore sampled downstream at ``t + 7``,
@@ -475,7 +475,14 @@ it left 5.4 mm of wire, and reset recovery to the east lanes missed by
 34 = 238 wires at the last column boundary), the register bus and the frame
 timer's broadcast on Metal1 to Metal4, so no long net crosses an SRAM. The APB
 slave, the bridge, the frame timer and the ``epoch`` register sit at the west
-end, and the transport registers at the east edge.
+end. The transport registers are meant for the east edge, but the placer is
+not held to it. On all three routed layouts most of them lie west of
+x = 5,000 um, near their own lane's rotator (231 of 272 in revision A, 213 in
+revision B and 235 in the grade), so the long wire runs from the transport
+register to the ``rotated_*`` pins, inside the output budget. Every layout
+meets that budget at sign-off, the grade with +0.457 ns on
+``rotated_data[19]``, which has 4.64 mm of wire (run s10). A placement region
+that keeps them east is left for the next layout change.
 
 ==========  ===================================================  ====  ==========================================
 Edge        Ports                                                Pins  Placement
@@ -542,7 +549,8 @@ The internal paths we expect to bind have these plans:
    * - Lane 0's rotated spectrum to the east edge
      - From stage 5 at x = 327 um to the transport register at 5,234 um,
        about 5.1 mm in one cycle. Repeated, it takes about 2.5 ns of the
-       7.56 ns.
+       7.56 ns. As placed, most of the wire lies after the transport
+       register instead (see `Floorplan`_).
    * - Read-pointer update at a frame boundary
      - Both candidates are built during the slot, and the boundary cycle holds
        one 2:1 select.
@@ -811,13 +819,16 @@ Rotator
 
 The baseline's failing rotator paths end in the partial sums of stage 4
 (-0.320 ns on revision B's layout). Synthesized for 6.836 ns, stage 4 meets
-the period with the rest of the multiplier: on a routed trial of revision B's
-RTL at the grade, stages 3, 4 and 5 kept +0.76, +0.43 and +0.51 ns (run r09).
-Rebalancing would move little between stages 4 and 5, and moving the
-partial-product recoding into stage 3 takes about 20 more flops per lane.
-Two rebalanced variants grew the rotator by 11,600 and 19,200 um2 in
-synthesis, out of the 0.093 mm2 that the grade has left. We therefore keep
-revision B's rotator unchanged and its seven stages as they are.
+the period with the rest of the multiplier (+0.429 ns on the routed trial of
+run r09), so no rotator path calls for an RTL change. On the grade's signed-off
+layout, sign-off's slow corner gives the phase path these worst slacks over
+all lanes (run s10): table word +0.496 ns, stage 3 +0.635 ns, stage 4
++0.611 ns and stage 5 +0.755 ns. Stages 3 to 5 lie within 0.14 ns of each
+other, so a rebalance could move about 0.07 ns. We therefore keep revision B's
+rotator unchanged and its seven stages as they are. Two rebalanced variants
+were synthesized and grew the rotator by 11,600 and 19,200 um2. They would
+have fitted in the area left, but they answer no failing path, and neither
+was laid out.
 
 Reset release tree
 ~~~~~~~~~~~~~~~~~~

@@ -119,6 +119,7 @@ corner, through 4 to 30 repair buffers. Sign-off's timing checks alone
 this layout with +0.118 ns of setup slack, on the transport register to
 ``rotated_data[14]``, and +0.047 ns of hold at the fast corner. So synthesis for the
 new period closes the baseline's paths by itself, at no cost in area. The
-planned RTL changes are still made, because each removes a path that failed
-in the baseline and gives margin against sign-off, and they are judged
-against this run.
+planned RTL changes to the delay model and the phase accumulator are still
+made, because each removes a path that failed in the baseline and gives
+margin against sign-off, and they are judged against this run. The rotator is
+left as it is (run r10).

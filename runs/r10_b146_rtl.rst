@@ -51,10 +51,14 @@ Rotator
 
 Synthesized for 6.836 ns, stage 4 meets the period (+0.43 ns routed in the
 trial, +0.44 ns with the grade's RTL), and stage 5 keeps a like margin, so
-there is nothing to rebalance between them. Moving the partial-product
-recoding into stage 3 needs 27 select bits per operand instead of 17, about
-20 flops per lane, and two rebalanced variants grew the rotator by 11,600 and
-19,200 um2 in synthesis. The rotator is left as in revision B.
+no rotator path calls for a change and there is nothing to rebalance between
+them. Moving the partial-product recoding into stage 3 needs 27 select bits
+per operand instead of 17, about 20 flops per lane. Two rebalanced variants
+grew the rotator by 11,600 and 19,200 um2 in synthesis. Their timing was not
+recorded and neither was laid out, and although they would have fitted in the
+area left, they answer no failing path. The rotator is left as in revision B.
+Sign-off later gave stages 3, 4 and 5 at least +0.635, +0.611 and +0.755 ns
+over all lanes on the grade's layout (run s10).
 
 Figures
 -------

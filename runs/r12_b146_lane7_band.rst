@@ -91,7 +91,38 @@ Sign-off figures are from ``--only slack,electrical`` runs with their own
 output folders, except s08. The worst setup paths at sign-off are now the
 register read paths into ``bridge.response_data`` (+0.178 ns from lane 4).
 
-Not understood: a check of the s08 database with the flow's extraction read
-0.06 pF of wire on the failing net, where sign-off's extraction of the same
-layout reads 0.33 pF. The repair margins above cover the difference seen, but
-its cause was not found.
+Extraction compared
+-------------------
+
+An earlier note here said that the flow's extraction read 0.06 pF of wire on
+s08's failing net, where sign-off read 0.33 pF. That was wrong. Extracted
+again on the s08 database in the router's session, with and without its
+options for timing, selective and exact pricing, ``net37738`` has 0.34 pF of
+wire every time, and the flow's own ``6_final.spef`` of s08 gives it
+0.341 pF. The flow still reads 0.75 ns of slew at its loads, against 1.027 ns
+at sign-off.
+
+The difference is the wire resistance. We compared the grade's final
+``6_final.spef`` with the slow corner's SPEF of s10, net by net, on the 3,000
+nets with the most capacitance outside the clock trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off over the flow (median)
+     - Capacitance
+     - Resistance
+   * - Flow's extraction, resistance from the extraction rules
+     - 0.97, before sign-off's scale of 1.12
+     - 1.89 (10% of nets under 1.53, 10% over 2.46)
+   * - Same layout, resistance from the technology LEF (``-lef_res``)
+     - 1.00
+     - 1.02 (0.69 and 1.38)
+
+So the flow's repairs see about half of the resistance that sign-off times,
+on top of the 1.12 scale on capacitance, which costs most on long nets behind
+small drivers. That is why the route stage's margins served revisions A and B
+but not the grade's long nets. The grade's routed margins cover it. Taking
+the resistance from the LEF in the flow's extraction would change every
+routed repair, so it is left for the next layout change, and revisions A and
+B keep their release layouts.
