@@ -1,5 +1,136 @@
-Penola-DSC release 1.0
-======================
+Penola-DSC releases
+===================
+
+Penola-DSC is delivered in revisions A and B and, since release 1.1, the
+speed grade B146 of revision B. All three share one outline, one set of pins,
+one macro placement and one power grid.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the speed grade B146, revision B with ``clk`` at 146.29 MHz
+in the same outline, pins, macro placement and power grid (*Penola-DSC
+specification, Speed grade B146*). Revisions A and B are those of release
+1.0, and their layouts are rebuilt byte for byte. The grade's RTL is
+revision B's with the patch ``eco/b146/rtl.patch`` (r10), its core reset
+release is a balanced buffer tree (r11), and its layout keeps the band north
+of lane 7's delay buffer clear and repairs after routing with more margin
+(r12).
+
+``make signoff`` from a clean checkout of commit 1d44f97 (run s12) rebuilt the
+three layouts byte for byte against the ones that the sign-off runs judged
+(DEF sha256 c56d05cd for A, 2ba8dee4 for B and 82ad40df for the grade), built
+the hand-off views of all three, and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Verdict of s12
+     - Own checks after it
+   * - Revision A
+     - ``SIGNOFF PASS penola_dsc: 30 passed``
+     - all pass
+   * - Revision B
+     - ``SIGNOFF PASS penola_dsc_b: 31 passed``
+     - all pass
+   * - Speed grade B146
+     - ``SIGNOFF PASS penola_dsc_b146: 31 passed``
+     - all pass, with the reset tree (12 levels, 0.058 ns between columns)
+
+Each run's record check passed against ``runs/signoff.csv``. A's and the
+grade's figures equal the record to its six digits, and B's differ from its
+record, which dated from s05, by less than the check's tolerance (setup
++0.667728 against +0.667761 ns). Run s13 has since written B's record from
+its final layout. The committed LEF and Liberty of all three
+matched the rebuilt ones. The lock check reads "not applicable" in a clean
+checkout, which holds no copy of the locked files to compare. It passed in
+the release runs, s07 for A and B and s11 (``--release``, commit 9abd55d,
+``SIGNOFF PASS penola_dsc_b146: 32 passed``) for the grade.
+
+Release 1.1 is the design at commit 4a2dc2a, and the commits after it
+change only records and documents. The commits from 1d44f97 to 4a2dc2a
+move the place-and-route tool's own commands and options out of the flow's
+scripts into ``tools/pnr_commands.tcl`` and change two comments. With them
+the three layouts rebuild with the same DEF, netlist, SPEF and GDS, and
+revision A's hand-off views are identical to those of s12 (the SPEFs apart
+from their date line). The later commits correct documents and run records,
+add rows SG-4 to SG-6 of *Penola-DSC plan review*, and renew revision B's
+record from its final layout (s13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade B146
+   * - RTL
+     - ``rtl/`` with ``eco/revision_b/rtl.patch`` and ``eco/b146/rtl.patch``
+   * - Testbench and reference model
+     - revision B's, unchanged
+   * - Sign-off configuration
+     - ``signoff/penola_dsc_b146.toml`` with the locked
+       ``signoff/penola_dsc_b146.limits.toml``
+   * - Committed views
+     - ``views/b146/``
+   * - Views from the routed layout
+     - ``make gds-b146``, ``make handoff-b146``, ``make views-b146``
+   * - Sign-off runs
+     - s10 (whole, commit aa3b5ed), s11 (``--release``, commit 9abd55d), s12
+       (``make signoff``, commit 1d44f97), all ``SIGNOFF PASS``
+
+Since release 1.0 the kit's extra DRC rules ran on the final layouts of
+revision A (s09) and revision B (s10), each with no marker.
+
+Not run
+~~~~~~~
+
+* The kit's extra DRC rules on the grade's layout, and the density rules on
+  any of the three.
+* A second ``make signoff`` from a clean checkout of the release commit. The
+  release commit's layouts and revision A's views were compared with s12's
+  instead, as above.
+* The grade's timing model in a chip's floorplan. It was compared only with
+  the grade's flat timing (within 0.009 ns, at most 0.005 ns optimistic).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Release 1.0's weaknesses stand for revisions A and B. These are added:
+
+* The plan asked for the rotator's stages 4 and 5 to be rebalanced. The
+  grade keeps revision B's rotator, because no rotator path fails at the
+  grade's period (stage 4 +0.611 ns at sign-off, s10). The departure was
+  reviewed after the grade's sign-off, not before, and found no serious fault
+  (*Penola-DSC plan review*, SG-4 to SG-6).
+* The transport registers lie mostly near their own lane's rotator rather
+  than at the east edge, in all three layouts, so up to 4.64 mm of wire runs
+  inside the 2.69 ns output budget of the grade (+0.457 ns at sign-off, s10).
+  Nothing in the flow holds the table word registers at their macro either
+  (one bit of lane 0 is 862 um away, +0.582 ns). Both wait for the next
+  layout change (SG-5, SG-6).
+* The rotator, the same RTL in all three, wraps to 0x8000 instead of
+  saturating to 0x7FFF for the spectrum value 0x8000 + j0x8000 in quadrant 2
+  with both table halves at 0xFE01 or more, which no quarter-wave table holds
+  (r10).
+* The grade keeps revision B's surviving mutants and adds one in the model's
+  rate fill after a positive rate saturation, which the locked testbench
+  cannot reach (r10).
+* The flow's extraction reads about half of sign-off's wire resistance on long
+  nets, while capacitance agrees (r12). The grade's last repair after routing
+  aims at 0.35 ns of setup slack and 0.85 ns of slew to cover it, which
+  revisions A and B do not. Extraction with the LEF's resistance agrees with
+  sign-off and is left for the next layout change.
+* The grade's fast-corner hold slack is +0.029 ns, at an SRAM data input
+  (s10), the smallest of the three designs.
+* Only the grade keeps the band north of lane 7's delay buffer clear (r12).
+  Revision B's release layout has 30 of lane 7's 64 capture registers and 19
+  of its reader registers there, and 143 nets routed over 0.5 mm longer than
+  their half-perimeter (worst 2.6 mm). It passes sign-off (s07), but the
+  margins of such nets were not looked at. Revision A has 6 capture registers
+  there and 55 such nets (worst 0.85 mm).
+
+Release 1.0
+-----------
 
 Release 1.0 delivers Penola-DSC in two revisions with one outline, one set of
 pins, one macro placement and one power grid. Revision A has the first-order
@@ -16,7 +147,7 @@ revisions, 31 checks for A and 32 for B, with the figures of s07. Every own
 check passed after each sign-off run.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +177,7 @@ pin order and outline to revision A's routed DEF (``[frozen]``) and its
 utilization to 65%.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every view is rebuilt from the checkout and the installed tools. Routed
 databases, GDS, netlists, SPEF and the per-mode SDCs are built and never
@@ -75,7 +206,7 @@ committed.
 ``doc/integration.rst`` says how each view was made and what it assumes.
 
 Not run
--------
+~~~~~~~
 
 * The kit's density rules, which apply to the filled chip. The block has
   filler cells but no metal fill of its own.
@@ -87,7 +218,7 @@ Not run
   unit line, were read only by the open timer.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Seven mutants survive in revision A's release run and eight in revision B's.
   Side-by-side simulation showed that five of A's change no port and two
@@ -109,64 +240,3 @@ Known weaknesses
   so the top must apply its own 5% to them.
 
 Nothing stands in ``signoff/pending``.
-
-Release 1.1 (not made)
-----------------------
-
-Release 1.1 is to add the speed grade B146, revision B with ``clk`` at
-146.29 MHz in the same outline and pins (*Penola-DSC specification, Speed
-grade B146*). The grade's RTL (``eco/b146/rtl.patch``, r10), its core reset
-tree (r11) and its layout (r12) are in place, and the grade is signed off.
-Its whole sign-off run s10 gave ``SIGNOFF PASS penola_dsc_b146: 31 passed``,
-and the release run s11 (``--release``, commit 9abd55d) gave ``SIGNOFF PASS
-penola_dsc_b146: 32 passed`` with every figure matching the record. The own
-checks pass on the layout, and revisions A and B, rebuilt with the grade's
-changes to the shared scripts, give the DEF and netlist of release 1.0 byte
-for byte. The release is not made, because ``make signoff`` and ``make
-handoff`` of all three from a clean checkout have not run to their end.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Speed grade B146
-   * - RTL
-     - ``rtl/`` with ``eco/revision_b/rtl.patch`` and ``eco/b146/rtl.patch``
-   * - Testbench and reference model
-     - revision B's, unchanged
-   * - Sign-off configuration
-     - ``signoff/penola_dsc_b146.toml`` with the locked
-       ``signoff/penola_dsc_b146.limits.toml``
-   * - Committed views
-     - ``views/b146/``
-   * - Views from the routed layout
-     - ``make gds-b146``, ``make handoff-b146``, ``make views-b146``
-   * - Whole and release sign-off runs
-     - s10 (commit aa3b5ed) and s11 (commit 9abd55d), both ``SIGNOFF PASS``
-
-Since release 1.0 the kit's extra DRC rules ran on the final layouts of
-revision A (s09) and revision B (s10), each with no marker. The density
-rules were not run.
-
-Known weaknesses added since release 1.0:
-
-* The rotator, the same RTL in all three, wraps to 0x8000 instead of
-  saturating to 0x7FFF for the spectrum value 0x8000 + j0x8000 in quadrant 2
-  with both table halves at 0xFE01 or more, which no quarter-wave table holds
-  (r10).
-* The grade keeps revision B's surviving mutants and adds one in the model's
-  rate fill after a positive rate saturation, which the locked testbench
-  cannot reach (r10).
-* The flow's own extraction reads long nets behind small drivers lower than
-  sign-off does. The grade's last repair after routing aims at 0.35 ns of
-  setup slack and 0.85 ns of slew to cover it (r12), which revisions A and B
-  do not. On the failing net of s08 the flow read 0.06 pF of wire where
-  sign-off read 0.33 pF, and the cause was not found.
-* The grade's fast-corner hold slack is +0.029 ns, at an SRAM data input
-  (s10), the smallest of the three designs.
-* Only the grade keeps the band north of lane 7's delay buffer clear (r12).
-  Revision B's release layout has 30 of lane 7's 64 capture registers and 19
-  of its reader registers there, and 143 nets routed over 0.5 mm longer than
-  their half-perimeter (worst 2.6 mm). It passes sign-off (s07), but the
-  margins of such nets were not looked at. Revision A has 6 capture registers
-  there and 55 such nets (worst 0.85 mm).

@@ -396,6 +396,50 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.273
      - 63.5%
+   * - s12 make signoff from a clean checkout, revision A
+     - 1d44f97 (release 1.0 layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.771
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.043
+     - 59.7%
+   * - s12, revision B
+     - 1d44f97 (release 1.0 layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.668
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 2.271
+     - 63.5%
+   * - s12, speed grade B146
+     - 1d44f97 (same layout as s10)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.178
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 2.273
+     - 63.5%
+   * - s13 revision B's record renewed
+     - 0546fcc (release 1.0 layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.668
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 2.271
+     - 63.5%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -424,3 +468,4 @@ Records:
 - ``s09_extra_drc_final.rst``: the kit's extra DRC rules on the final layouts of revisions A and B
 - ``r12_b146_lane7_band.rst``: lane 7's north band kept clear, and routed margins for the slow corner
 - ``s10_b146_release.rst``: whole (s10) and release (s11) sign-off of the speed grade B146, and revision B's extra DRC rules
+- ``s12_clean_make_signoff.rst``: ``make signoff`` of all three from a clean checkout (release 1.1), and revision B's record renewed (s13)

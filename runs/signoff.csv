@@ -21,7 +21,7 @@ penola_dsc_b,bench_frame_cycles,256
 penola_dsc_b,bench_lane_latency_spread_cycles,0
 penola_dsc_b,bench_lane_spectrum_skew,4
 penola_dsc_b,bench_spectrum_latency_cycles,7
-penola_dsc_b,cell_area_um2,2.27136e+06
+penola_dsc_b,cell_area_um2,2.27141e+06
 penola_dsc_b,core_area_um2,6.09354e+06
 penola_dsc_b,die_area_um2,6.23617e+06
 penola_dsc_b,excepted_endpoints,1392
@@ -30,11 +30,11 @@ penola_dsc_b,hold_slack_ns,0.044467
 penola_dsc_b,max_delays_ns,7.8125
 penola_dsc_b,multicycles,3
 penola_dsc_b,period_ns,7.8125
-penola_dsc_b,power_mw,156.365
-penola_dsc_b,setup_slack_ns,0.667761
+penola_dsc_b,power_mw,156.363
+penola_dsc_b,setup_slack_ns,0.667728
 penola_dsc_b,synth_cells,110112
 penola_dsc_b,timed_endpoints,112482
-penola_dsc_b,wire_length_um,8.06975e+06
+penola_dsc_b,wire_length_um,8.06875e+06
 penola_dsc_b146,bench_frame_cycles,256
 penola_dsc_b146,bench_lane_latency_spread_cycles,0
 penola_dsc_b146,bench_lane_spectrum_skew,4

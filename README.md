@@ -20,36 +20,30 @@ along the south edge, and the SRAM-free band between them.
 
 ## Status
 
-Release 1.0 is the design at commit 018ce2e. The commits after it change
-only records and documents.
+Release 1.1 is the design at commit 4a2dc2a, and the commits after it change
+only records and documents. It delivers revisions A and B of release 1.0 and
+the speed grade B146, and all three are signed off in the outline fixed at
+RTL freeze. `make signoff` from a clean checkout of commit 1d44f97 (run s12,
+133 minutes) rebuilt the three layouts byte for byte against the ones that
+the sign-off runs judged, built every hand-off view (the committed ones
+matched), and gave `SIGNOFF PASS penola_dsc: 30 passed`,
+`SIGNOFF PASS penola_dsc_b: 31 passed` and
+`SIGNOFF PASS penola_dsc_b146: 31 passed`, with the recorded figures. Every
+own check passed after each. The commits up to 4a2dc2a only move the
+place-and-route tool's own commands into `tools/` and change comments, and
+with them the layouts rebuild with the same DEF, netlist, SPEF and GDS.
+Nothing stands in the pending list.
 
-Release 1.0 delivers both revisions, and both are signed off in the outline
-fixed at RTL freeze. The release sign-off runs s07 ended in
-`SIGNOFF PASS penola_dsc: 31 passed` for revision A and
-`SIGNOFF PASS penola_dsc_b: 32 passed` for revision B, whose configuration
-also holds its ports, pins, pin order and outline to revision A's routed
-layout (no change). The project's own checks pass on both layouts, and
-revision B's macros and every supply shape equal revision A's. Nothing stands
-in the pending list. `make signoff` from a clean checkout of commit 018ce2e
-rebuilt both layouts byte for byte, built both revisions' hand-off views
-(the committed ones matched), and gave `SIGNOFF PASS` for both with every
-figure as in s07, and every own check passed after each. At the release the
-kit's extra DRC rules had run only on an earlier layout of revision A (no
-marker, s06). They have since passed on the final layouts of both revisions
-(s09 for A, s10 for B), and the density rules were not run. The release notes,
-with the known weaknesses, are in `doc/release.rst`.
-
-The speed grade B146 (`eco/b146/`, `make gds-b146`) has its RTL changes,
-its core reset tree and its layout in the frozen outline, and it is signed
-off. Its whole sign-off run s10 gave `SIGNOFF PASS penola_dsc_b146: 31 passed`
-and recorded its figures, and the release run s11 (`--release`, commit
-9abd55d) gave `SIGNOFF PASS penola_dsc_b146: 32 passed` with the record
-matching. The first sign-off (s08) had failed on the slew of one net round
-lane 7's delay buffer. The fix keeps the band north of that buffer clear of
-cells and gives the last repair after routing more margin (r12). Release 1.1
-is not made yet, because `make signoff` and `make handoff` of all three from a
-clean checkout have not run to their end. One was started and then stopped,
-so that the release run had the machine's memory to itself.
+The release runs with the release bars were s07 for revisions A and B
+(`SIGNOFF PASS`, 31 and 32 checks) and s11 for the grade (32 checks).
+Revision B's configuration also holds its ports, pins, pin order and outline
+to revision A's routed layout (no change), and the grade's does the same. The
+grade's first sign-off (s08) had failed on the slew of one net round lane 7's
+delay buffer. The fix keeps the band north of that buffer clear of cells and
+gives the last repair after routing more margin (r12). The kit's extra DRC
+rules passed on the final layouts of A and B (s09, s10), and the density
+rules were not run. The release notes, with what was not run and the known
+weaknesses, are in `doc/release.rst`.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
@@ -120,8 +114,8 @@ the tools named in `tools/README.rst`. Only `SIGNOFF PASS` is signed off.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Tcl flow by stage, with the block's setup, floorplan, power grid, clock and ECO files, and the hand-off |
 | `checks/` | the project's own checks, with bad inputs in `tests/cases/checks/` |
-| `signoff/` | sign-off configurations of both revisions, locked limits, drop-analysis feed points |
-| `views/` | committed LEF abstracts and Liberty models of both revisions, made by `make views` |
+| `signoff/` | sign-off configurations of both revisions and the grade, locked limits, drop-analysis feed points |
+| `views/` | committed LEF abstracts and Liberty models of both revisions and the grade, made by `make views`, `make views-b` and `make views-b146` |
 | `doc/` | specification, interface, scheduler rules, plan review, integration notes and release notes |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
