@@ -20,6 +20,20 @@ proc repair_on_extracted_wires {extraction_rules args} {
 }
 
 # Extraction handed straight to the timer, without a list of couplings
-proc extract_for_timer {extraction_rules} {
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+# Further options, such as -lef_res, go to the extraction.
+proc extract_for_timer {extraction_rules args} {
+    extract_parasitics -for_timing -ext_model_file $extraction_rules {*}$args
+}
+
+# Setup and slew repair on extracted wires, hold left as it is
+# extract_options go to every extraction of the rounds, such as a corner's rules file and -lef_res.
+proc repair_setup_on_extracted_wires {extract_options args} {
+    repair_routed_timing -extract_args $extract_options -design_args {-case_ports} -skip_hold {*}$args
+}
+
+# Hold repair on extracted wires, slew, capacitance and setup left as they are
+# A setup target far below zero keeps setup out of these rounds, which may time paths that the
+# setup repair leaves out.
+proc repair_hold_on_extracted_wires {extract_options args} {
+    repair_routed_timing -extract_args $extract_options -skip_design -setup_margin -100 {*}$args
 }
