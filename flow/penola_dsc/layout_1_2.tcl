@@ -1,0 +1,39 @@
+# Layout update 1.2: routed repairs at each corner on sign-off's extraction, the transport at the
+# east edge, table words at their macros, and lane 7's north band kept for its input stage
+
+set routed_extraction corners
+source flow/lib/corner_extraction.tcl
+
+# Routed slew target
+# Sign-off's scale is now in the extraction, so the 1.12 that the target held is gone from it. The
+# old target stays as a margin for the spread of resistance net by net until the new layouts have
+# measured the remaining gap against sign-off.
+set routed_max_transition [expr {1.0 / 1.12}]
+set routed_hold_margin 0.03
+
+# Area given back by the last routed setup repair, where setup is well over its target, down to
+# 0.1 ns, twice the gap that the flow's timing may keep from sign-off's. Revision A's cells have
+# about 0.016 mm2 of room under the outline's 60%.
+set routed_recovery {-recover -setup_margin 0.1}
+
+# The core reset's release as a balanced tree, as in the speed grade. With the transport
+# registers at the east end, the repair buffers that carried the release of revisions A and B
+# strung 40 buffers deep, and recovery read +0.05 ns on the new extraction.
+foreach {point step} {placed flow/penola_dsc/reset_tree.tcl clocked flow/penola_dsc/reset_tree_sizes.tcl} {
+    if {![dict exists $variant_steps $point] || [lsearch [dict get $variant_steps $point] $step] < 0} {
+        dict lappend variant_steps $point $step
+    }
+}
+
+dict lappend variant_steps placing flow/penola_dsc/transport_region.tcl
+dict lappend variant_steps placing flow/penola_dsc/table_word_strips.tcl
+if {[lsearch [dict get $variant_steps placing] flow/penola_dsc/lane7_north_band.tcl] < 0} {
+    dict lappend variant_steps placing flow/penola_dsc/lane7_north_band.tcl
+}
+
+# The speed grade's routed margins, on the same extraction
+if {[dict exists $variant_steps routed]} {
+    dict set variant_steps routed [lmap step [dict get $variant_steps routed] {
+        expr {$step eq "flow/penola_dsc/routed_margins.tcl" ? "flow/penola_dsc/routed_margins_1_2.tcl" : $step}
+    }]
+}
