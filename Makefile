@@ -39,7 +39,7 @@ signoff-early: place
 # Each revision's part runs in order, and the three run side by side at a pinned thread count, each
 # with its log in build/ci.
 CI_THREADS ?= 4
-CI_A = model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-negative check-scan-shift check-xprop
+CI_A = model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop
 .PHONY: ci ci-a ci-part-a ci-part-b ci-part-b146
 ci: rev-b146-source
 	@mkdir -p build/ci
@@ -76,7 +76,7 @@ signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b146
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-utilization check-scan-shift check-xprop check-negative || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative || status=1; \
 	signoff run $(REVB_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b146 || status=1; \

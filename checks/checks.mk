@@ -29,7 +29,7 @@ checks: check-floorplan check-utilization check-scan-shift check-xprop
 
 # BEFORE_STITCHING=1 lets a stage ahead of scan stitching pass without chains.
 check-floorplan:
-	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
+	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) -release $(LAYOUT_RELEASE) $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
 
 check-utilization:
 	$(call layout_check,checks/utilization.tcl,-def $(UTILIZATION_DEF) -design $(DESIGN) -max $(UTILIZATION_MAX),utilization)
@@ -65,6 +65,10 @@ endef
 FLOORPLAN_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/floorplan.tcl
 UTILIZATION_RUN = CHECK_ARGS="-def $(CASES)/$(1)" $(CHECK_OPENROAD) checks/utilization.tcl
 SAME_RUN = $(CHECK_PYTHON) checks/same_layout.py --reference $(CASES)/same_layout_reference.def --design $(CASES)/$(1)
+SAME_RUN_PINS = $(CHECK_PYTHON) checks/same_layout.py --reference $(CASES)/same_layout_pins_reference.def --design $(CASES)/$(1)
+# A digest of the first layout, written here, against the second
+SAME_DIGEST_RUN = $(CHECK_PYTHON) checks/same_layout.py --design $(CASES)/$(1) --write-digest "case $(1)" > $(NEGATIVE)/$(basename $(1)).digest \
+	&& $(CHECK_PYTHON) checks/same_layout.py --reference $(NEGATIVE)/$(basename $(1)).digest --design $(CASES)/$(2)
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 RESET_TREE_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/reset_tree.tcl
@@ -81,11 +85,18 @@ check-negative:
 	$(call expect,floorplan_unstitched,FAIL,chains: not stitched,$(call FLOORPLAN_RUN,floorplan_unstitched.def))
 	$(call expect,floorplan_before_stitching,PASS,the stage precedes stitching,$(call FLOORPLAN_RUN,floorplan_unstitched.def,-before_stitching))
 	$(call expect,floorplan_top_metal2,FAIL,specialnets VDD uses TopMetal2,$(call FLOORPLAN_RUN,floorplan_top_metal2.def))
+	$(call expect,floorplan_regions_good,PASS,regions      pass  2 transport registers,$(call FLOORPLAN_RUN,floorplan_regions_good.def,-release 1.2))
+	$(call expect,floorplan_regions_transport_west,FAIL,_DFF_PP0_ is 726.2 um from the east core edge,$(call FLOORPLAN_RUN,floorplan_regions_transport_west.def,-release 1.2))
+	$(call expect,floorplan_regions_word_far,FAIL,_DFF_PP0_ is 96.0 um from the pin edge of its sine table,$(call FLOORPLAN_RUN,floorplan_regions_word_far.def,-release 1.2))
 	$(call expect,utilization_good,PASS,FIGURE utilization_pct 46.34,$(call UTILIZATION_RUN,floorplan_good.def))
 	$(call expect,utilization_over_ceiling,FAIL,is over the ceiling of 65.0%,$(call UTILIZATION_RUN,floorplan_over_ceiling.def))
 	$(call expect,same_layout_good,PASS,SAME LAYOUT PASS,$(call SAME_RUN,same_layout_good.def))
 	$(call expect,same_layout_macro_moved,FAIL,RM_IHPSG13_1P_256x32_c2_bm_bist FIXED (152160 31000) FS$(comma) reference,$(call SAME_RUN,same_layout_macro_moved.def))
 	$(call expect,same_layout_strap_missing,FAIL,VDD: shape missing: Metal5 2400,$(call SAME_RUN,same_layout_strap_missing.def))
+	$(call expect,same_layout_pin_moved,FAIL,pin rotated_valid[1]: Metal3,$(call SAME_RUN_PINS,same_layout_pin_moved.def))
+	$(call expect,same_layout_digest_good,PASS,SAME LAYOUT PASS,$(call SAME_DIGEST_RUN,same_layout_pins_reference.def,same_layout_pins_reference.def))
+	$(call expect,same_layout_digest_pin_moved,FAIL,pin rotated_valid[1]: Metal3,$(call SAME_DIGEST_RUN,same_layout_pins_reference.def,same_layout_pin_moved.def))
+	$(call expect,same_layout_digest_strap_missing,FAIL,VDD: 1 shapes on Metal5 where the reference has 2,$(call SAME_DIGEST_RUN,same_layout_reference.def,same_layout_strap_missing.def))
 	$(call expect,scan_good,PASS,SCAN_SHIFT PASS,$(call SCAN_RUN,scan_good.v))
 	$(call expect,scan_broken,FAIL,chain 1 is broken after chain1_a,$(call SCAN_RUN,scan_broken.v))
 	$(call expect,scan_no_enable,FAIL,chain 0: bit,$(call SCAN_RUN,scan_no_enable.v))
@@ -116,3 +127,10 @@ RESET_TREE_SPEF ?= $(FLOW_BUILD)/6_final.spef
 .PHONY: check-reset-tree
 check-reset-tree:
 	$(call layout_check,checks/reset_tree.tcl,-def $(RESET_TREE_DEF) -spef $(RESET_TREE_SPEF) -design $(DESIGN),reset_tree)
+
+# Revision A held to its release 1.1 layout: outline, pins and pin order, macros and every supply
+# shape, against a digest of that layout
+SAME_LAYOUT_A_DIGEST = checks/revision_a_release_1_1.digest
+.PHONY: check-same-layout-a
+check-same-layout-a:
+	$(CHECK_PYTHON) checks/same_layout.py --reference $(SAME_LAYOUT_A_DIGEST) --design $(FLOW_BUILD)/6_final.def

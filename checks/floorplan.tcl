@@ -34,7 +34,7 @@ set violations [dict create]
 
 # Design, views and the flow's settings
 if {[catch {
-    set options [check_options {def "" design penola_dsc revision A before_stitching 0}]
+    set options [check_options {def "" design penola_dsc revision A release 1.1 before_stitching 0}]
     if {[dict get $options def] eq ""} { error "no DEF given (-def FILE)" }
     set design_name [dict get $options design]
     read_settings $design_name
@@ -364,6 +364,99 @@ if {[llength [lsort -unique -real $table_bottoms]] > 1} {
     violation macros "sine tables are not in one row (y [join [lsort -unique -real $table_bottoms] {, }])"
 }
 result macros "[dict size $delay_buffers] delay buffers, [dict size $sine_tables] sine tables, $channel_text"
+
+# Register regions of layout release 1.2
+# Each rotated_* output bit has its transport register at the east end of the band, near its pin,
+# and each lane's table word registers lie over the data outputs of their own sine table, in the
+# stretch of the data outputs on the same side of the address pins.
+if {[dict get $options release] eq "1.2"} {
+    set transport_reach 160.0
+    set transport_pin_reach 600.0
+    set word_reach 50.0
+    set word_side_margin 5.0
+
+    set transport_count 0
+    set transport_worst 0.0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match rotated_* $name] || [$bterm getIoType] ne "OUTPUT"} continue
+        set register_name "transport.[string map {[ \\[ ] \\]} $name]\$_DFF_PP0_"
+        set inst [$block findInst $register_name]
+        if {$inst eq "NULL"} {
+            violation regions "$name has no transport register $register_name"
+            continue
+        }
+        incr transport_count
+        set box [$inst getBBox]
+        set from_east [expr {$core_right - [micron [$box xMin]]}]
+        set transport_worst [expr {max($transport_worst, $from_east)}]
+        if {$from_east > $transport_reach} {
+            violation regions [format "%s is %.1f um from the east core edge, at most %.1f" [$inst getName] $from_east $transport_reach]
+        }
+        set pin [$bterm getBBox]
+        set to_pin [expr {abs([micron [$box xMax]] - [micron [$pin xMin]]) + abs([micron [$box yMin]] - [micron [$pin yMin]])}]
+        if {$to_pin > $transport_pin_reach} {
+            violation regions [format "%s is %.1f um from its pin %s, at most %.1f" [$inst getName] $to_pin $name $transport_pin_reach]
+        }
+    }
+    if {$transport_count == 0} {
+        violation regions "no transport registers"
+    }
+
+    set word_count 0
+    set word_worst 0.0
+    dict for {lane table} $sine_tables {
+        set outputs [dict create]
+        set address_xs {}
+        foreach iterm [$table getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set box [$iterm getBBox]
+            set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+            if {[regexp {^A_DOUT\[(\d+)\]$} $pin -> bit]} {
+                dict set outputs $bit [list $x [micron [$box yMin]] [micron [$box yMax]]]
+            } elseif {[string match A_ADDR* $pin]} {
+                lappend address_xs $x
+            }
+        }
+        if {![dict size $outputs] || ![llength $address_xs]} {
+            violation regions "[$table getName] has no data outputs or address pins"
+            continue
+        }
+        set address_low [tcl::mathfunc::min {*}$address_xs]
+        set table_box [$table getBBox]
+        set pins_above [expr {[lindex [dict get $outputs 0] 1] > ([micron [$table_box yMin]] + [micron [$table_box yMax]]) / 2}]
+        dict for {bit place} $outputs {
+            lassign $place pin_x pin_low pin_high
+            set west [expr {$pin_x < $address_low}]
+            set side_xs [lmap {other other_place} $outputs {
+                expr {([lindex $other_place 0] < $address_low) == $west ? [lindex $other_place 0] : [continue]}
+            }]
+            set low [expr {[tcl::mathfunc::min {*}$side_xs] - $word_side_margin}]
+            set high [expr {[tcl::mathfunc::max {*}$side_xs] + $word_side_margin}]
+            set register_name "lane\\\[$lane\\\].lane_unit.table_lookup.word\\\[$bit\\\]\$_DFF_PP0_"
+            set inst [$block findInst $register_name]
+            if {$inst eq "NULL"} {
+                violation regions "lane $lane has no table word register for A_DOUT\[$bit\]"
+                continue
+            }
+            incr word_count
+            set box [$inst getBBox]
+            set gap [expr {$pins_above ? [micron [$box yMax]] - $pin_high : $pin_low - [micron [$box yMin]]}]
+            set word_worst [expr {max($word_worst, $gap)}]
+            set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+            if {$gap > $word_reach || $gap < 0} {
+                violation regions [format "%s is %.1f um from the pin edge of its sine table, at most %.1f on the pins' side" [$inst getName] $gap $word_reach]
+            } elseif {$x < $low || $x > $high} {
+                violation regions [format "%s at x %.1f is outside the stretch %.1f to %.1f of its data outputs" [$inst getName] $x $low $high]
+            }
+        }
+    }
+    if {$word_count == 0} {
+        violation regions "no table word registers"
+    }
+    result regions [format "%d transport registers, at most %.1f um from the east edge; %d table word registers, at most %.1f um from their pin edge" \
+        $transport_count $transport_worst $word_count $word_worst]
+}
 
 # Scan chains
 set scan_masters [lsort -unique [dict values $scan_flops]]
