@@ -322,3 +322,83 @@ minor findings are rows SG-4 to SG-6.
      - None in this layout, since the bit keeps +0.582 ns at sign-off. The
        same placement region as in SG-5 is left for the next layout change.
      - the table word's slack at sign-off, +0.496 ns worst (lane 1, s10)
+
+Layout update 1.2
+-----------------
+
+The plan's section on layout update 1.2 (new layouts of A, B and the grade
+with sign-off's extraction in the flow, the transport at the east edge and
+the table words at their macros) was reviewed the same way before its layout
+work, by a reviewer who had no part in it and got the requirements, the plan
+and the release 1.1 records. Rows LU-1 to LU-5 come from that review, and the
+plan was changed as the fix column states. The runs named in the last column
+are in ``runs/`` and in the release notes of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LU-1
+     - One extraction scaled to the slow corner would serve both corners,
+       while sign-off times hold at 0.88 times the capacitance. The grade's
+       worst hold endpoint (lane 5's packer to ``A_DIN[59]``) read +0.056 ns
+       in the flow at 1.0 times and +0.029 ns at sign-off, so at 1.12 times
+       the flow would read it about 0.054 ns above sign-off, and a routed
+       hold margin of 0.03 ns would pass endpoints that sign-off reads near
+       -0.02 ns. The resistance spread net by net (0.69 to 1.38 of sign-off's
+       for a tenth of the nets at each end) also leaves about 0.1 ns of
+       setup open on paths like the bridge read.
+     - serious
+     - Routed repairs and the final timing use the LEF's resistance, with
+       setup and slew at 1.12 times the capacitance and hold at 0.88 times.
+       The grade's routed margins and the hold margin stay until the new
+       layouts have measured the remaining gap.
+     - the flow's worst setup and hold at each corner beside sign-off's
+       (``--only slack``) on each design's routed database, and the net
+       ratios of run r12 measured again
+   * - LU-2
+     - Landing the extraction change first would lay out A, B and the grade
+       again at once, because they share the stage scripts. None would have
+       passed under it, ``make signoff`` would no longer build a release 1.1
+       layout, and every ``[[rebuilt]]`` check would fail on the new Liberty.
+     - serious
+     - Each change is a setting of each design (``LAYOUT_A``, ``LAYOUT_B``,
+       ``LAYOUT_B146``), landed switched off. A design is switched on in the
+       landing that carries its whole sign-off pass, run record and renewed
+       views.
+     - ``make signoff`` at every landing of the update, and the release 1.1
+       layouts rebuilt byte for byte with the settings off
+   * - LU-3
+     - A region of 100 x 60 um at the 256x32 macro's data pins covers only
+       ``A_DOUT[14]`` to ``[17]``. The 32 outputs span about 400 um of the
+       pin edge in two groups of 16, split by the address and control pins,
+       and such a region would sit where the address pins' hold buffers go.
+     - minor
+     - Two strips of about 175 x 30 um, one over each group of 16 data
+       outputs, with the middle left free.
+     - the floorplan check on every table word register, and the table
+       word's slack at sign-off
+   * - LU-4
+     - A new clock tree moves the mean insertion delay that the chip's top
+       balances to, and the hand-off constraints fold in the arrival at the
+       port registers. B's insertion was 0.088 ns later than A's at the slow
+       corner, and the grade's 0.043 ns later than B's.
+     - minor
+     - Each design's mean insertion at each corner is held within 0.02 ns of
+       release 1.1's, or the integration notes tell the top to balance to the
+       new figures and take the new constraints.
+     - insertion per corner, release 1.1 against 1.2, in the integration
+       notes
+   * - LU-5
+     - The area room was stated for B and the grade only. Under A's 60% its
+       cells may take 2.059 mm2 and have 2.043 mm2, about 0.016 mm2 for every
+       buffer that the correlated repairs add, a sixth of B's. The grade's
+       room is 0.091 mm2, not 0.093.
+     - minor
+     - A's room is stated and its cell area is recorded at every stage.
+     - cell area per stage in ``runs/``, and the utilization check
