@@ -28,7 +28,7 @@ LAYOUT_B146 = 1.1
 LAYOUT_RELEASE = $(or $(LAYOUT),$(if $(filter %_b,$(FLOW_BUILD)),$(LAYOUT_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(LAYOUT_B146),$(LAYOUT_A))))
 LAYOUT_FILES = $(if $(filter 1.2,$(LAYOUT_RELEASE)),flow/$(DESIGN)/layout_1_2.tcl flow/lib/corner_extraction.tcl \
 	flow/$(DESIGN)/transport_region.tcl flow/$(DESIGN)/table_word_strips.tcl flow/$(DESIGN)/lane7_north_band.tcl \
-	flow/$(DESIGN)/routed_margins_1_2.tcl flow/$(DESIGN)/reset_tree.tcl flow/$(DESIGN)/reset_tree_sizes.tcl)
+	flow/$(DESIGN)/reset_tree.tcl flow/$(DESIGN)/reset_tree_sizes.tcl)
 export LAYOUT_RELEASE
 LOGS = $(FLOW_BUILD)/logs
 

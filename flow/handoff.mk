@@ -150,3 +150,13 @@ handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner).m
 
 $(HANDOFF_WORK)/$(DESIGN)_top.v: $(HANDOFF)/$(DESIGN).v flow/lib/handoff_compare.py
 	python3 flow/lib/handoff_compare.py wrapper $< > $@.part && mv $@.part $@
+
+# Clock-to-output at the rotated_* pins by lane, and the slack into the transport and table word
+# registers, at the slow and fast corner in each mode, on the hand-off's parasitics
+.PHONY: path-figures
+path-figures: $(HANDOFF_VIEWS)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_RUN) HANDOFF_CORNER=$$corner FIGURES_SDC=constraints/$(SDC_NAME).$$mode.sdc $(OPEN_RUN) flow/lib/path_figures.tcl \
+			> $(LOGS)/path_figures_$${corner}_$$mode.log 2>&1 || { tail -20 $(LOGS)/path_figures_$${corner}_$$mode.log; exit 1; }; \
+		grep -v '^\[INFO' $(LOGS)/path_figures_$${corner}_$$mode.log; \
+	done; done | tee $(HANDOFF_WORK)/path_figures.txt

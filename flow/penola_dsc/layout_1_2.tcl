@@ -4,6 +4,16 @@
 set routed_extraction corners
 source flow/lib/corner_extraction.tcl
 
+# Cell timing as sign-off reads it
+# Sign-off reads the platform's copy of the cell library, whose revision is about 5% faster at the
+# slow corner than the kit's, which read 0.34 ns of setup below sign-off's on revision A's first
+# layout (run r13). The SRAMs keep the kit's views, which differ from the platform's copies only in
+# the unit of one capacitance limit.
+foreach corner {slow fast} {
+    set libs [dict get $corner_libs $corner]
+    dict set corner_libs $corner [lreplace $libs 0 0 $platform/lib/[file tail [lindex $libs 0]]]
+}
+
 # Routed slew target
 # Sign-off's scale is now in the extraction, so the 1.12 that the target held is gone from it. The
 # old target stays as a margin for the spread of resistance net by net until the new layouts have
@@ -31,9 +41,12 @@ if {[lsearch [dict get $variant_steps placing] flow/penola_dsc/lane7_north_band.
     dict lappend variant_steps placing flow/penola_dsc/lane7_north_band.tcl
 }
 
-# The speed grade's routed margins, on the same extraction
+# The speed grade's routed margins of release 1.1 (0.35 ns of setup and a slew target of 0.85 ns)
+# covered the old extraction's gap. On the new extraction the flow read the grade's worst setup
+# 0.046 ns under sign-off's, and sign-off read the worst slew of revisions A and B 0.04 to 0.05 ns
+# under the flow's target of 0.89 ns (run r13), so the grade takes the same margins as A and B and
+# runs no second routed repair.
 if {[dict exists $variant_steps routed]} {
-    dict set variant_steps routed [lmap step [dict get $variant_steps routed] {
-        expr {$step eq "flow/penola_dsc/routed_margins.tcl" ? "flow/penola_dsc/routed_margins_1_2.tcl" : $step}
-    }]
+    dict set variant_steps routed [lsearch -all -inline -not -exact [dict get $variant_steps routed] \
+        flow/penola_dsc/routed_margins.tcl]
 }
