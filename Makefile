@@ -39,7 +39,10 @@ signoff-early: place
 # Each revision's part runs in order, and the three run side by side at a pinned thread count, each
 # with its log in build/ci.
 CI_THREADS ?= 4
-CI_A = model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop
+# Layout release 1.2 gives revisions A and B the balanced reset release tree, and its check
+RESET_TREE_A = $(if $(filter 1.2,$(LAYOUT_A)),check-reset-tree)
+RESET_TREE_B = $(if $(filter 1.2,$(LAYOUT_B)),check-reset-tree-b)
+CI_A = model-test signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop $(RESET_TREE_A)
 .PHONY: ci ci-a ci-part-a ci-part-b ci-part-b146
 ci: rev-b146-source
 	@mkdir -p build/ci
@@ -76,9 +79,9 @@ signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b146
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative $(RESET_TREE_A) || status=1; \
 	signoff run $(REVB_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b || status=1; \
-	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b || status=1; \
+	$(MAKE) --no-print-directory -k flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b $(RESET_TREE_B) || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b146 || status=1; \
 	$(MAKE) --no-print-directory -k flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
 		check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 || status=1; \
@@ -90,7 +93,7 @@ doc/layout.png: $(FLOW_BUILD)/layout.png
 
 # The kit's extra DRC rules, which the sign-off configuration leaves out, on a copy of each
 # revision's routed layout. Outside CI and make signoff: each runs for hours on one core.
-.PHONY: extra-drc extra-drc-b
+.PHONY: extra-drc extra-drc-b extra-drc-b146
 extra-drc: gds
 	mkdir -p build/extra_drc_a
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.def build/extra_drc_a/
@@ -100,3 +103,8 @@ extra-drc-b: gds-b
 	mkdir -p build/extra_drc_b
 	cp build/penola_dsc_b/6_final.gds build/penola_dsc_b/6_final.def build/extra_drc_b/
 	signoff run signoff/penola_dsc_b_extra_drc.toml --only drc -j 1 --out build/signoff_extra_drc_b
+
+extra-drc-b146: gds-b146
+	mkdir -p build/extra_drc_b146
+	cp build/penola_dsc_b146/6_final.gds build/penola_dsc_b146/6_final.def build/extra_drc_b146/
+	signoff run signoff/penola_dsc_b146_extra_drc.toml --only drc -j 1 --out build/signoff_extra_drc_b146

@@ -10,7 +10,7 @@ REVB_CONFIG = signoff/penola_dsc_b.toml
 REVB_FILES = $(shell sed 's#^#$(REVB_SRC)/#' $(REVB_SRC)/rtl/files.f)
 
 .PHONY: rev-b-source bench-b bench-4state-b model-test-b synth-b place-b gds-b flow-gate-b equiv-b \
-	check-same-layout check-utilization-b check-floorplan-b check-scan-shift-b check-xprop-b \
+	check-same-layout check-utilization-b check-floorplan-b check-scan-shift-b check-xprop-b check-reset-tree-b \
 	signoff-function-b signoff-early-b ci-b
 
 # Patched copy. It is made afresh in a scratch folder and copied over by content, so an unchanged
@@ -79,6 +79,9 @@ check-scan-shift-b:
 check-xprop-b:
 	$(MAKE) --no-print-directory check-xprop FLOW_BUILD=$(REVB_FLOW) CHECK_BUILD=build/checks_b
 
+check-reset-tree-b:
+	$(MAKE) --no-print-directory check-reset-tree FLOW_BUILD=$(REVB_FLOW) CHECK_BUILD=build/checks_b
+
 # Sign-off checks of revision B that need only the sources, and its early sign-off
 signoff-function-b: rev-b-source
 	signoff run $(REVB_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function_b
@@ -88,6 +91,6 @@ signoff-early-b: place-b
 
 # Revision B's part of the landing check, in this order
 CI_B = model-test-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
-	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b
+	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b $(RESET_TREE_B)
 ci-b:
 	$(MAKE) --no-print-directory -j1 $(CI_B)
