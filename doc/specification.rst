@@ -475,14 +475,14 @@ it left 5.4 mm of wire, and reset recovery to the east lanes missed by
 34 = 238 wires at the last column boundary), the register bus and the frame
 timer's broadcast on Metal1 to Metal4, so no long net crosses an SRAM. The APB
 slave, the bridge, the frame timer and the ``epoch`` register sit at the west
-end. The transport registers are meant for the east edge, but the placer is
-not held to it. On all three routed layouts most of them lie west of
-x = 5,000 um, near their own lane's rotator (231 of 272 in revision A, 213 in
-revision B and 235 in the grade), so the long wire runs from the transport
-register to the ``rotated_*`` pins, inside the output budget. Every layout
-meets that budget at sign-off, the grade with +0.457 ns on
-``rotated_data[19]``, which has 4.64 mm of wire (run s10). A placement region
-that keeps them east is left for the next layout change.
+end. The transport registers belong at the east edge. In release 1.1 the
+placer was not held to it, and on all three routed layouts most of them lay
+west of x = 5,000 um, near their own lane's rotator (231 of 272 in revision
+A, 213 in revision B and 235 in the grade), so the long wire ran from the
+transport register to the ``rotated_*`` pins, inside the output budget (the
+grade kept +0.457 ns on ``rotated_data[19]`` with 4.64 mm of wire, run s10).
+Release 1.2 holds them in a region at the east end of the band (see `Layout
+update 1.2`_).
 
 ==========  ===================================================  ====  ==========================================
 Edge        Ports                                                Pins  Placement
@@ -549,7 +549,7 @@ The internal paths we expect to bind have these plans:
    * - Lane 0's rotated spectrum to the east edge
      - From stage 5 at x = 327 um to the transport register at 5,234 um,
        about 5.1 mm in one cycle. Repeated, it takes about 2.5 ns of the
-       7.56 ns. As placed, most of the wire lies after the transport
+       7.56 ns. In release 1.1 most of the wire lay after the transport
        register instead (see `Floorplan`_).
    * - Read-pointer update at a frame boundary
      - Both candidates are built during the slot, and the boundary cycle holds
@@ -873,3 +873,98 @@ and first registers of lane 7's sample inputs. The second repair after
 routing aims at 0.35 ns of setup slack and a slew of 0.85 ns on the flow's
 nominal extraction, because sign-off's slow corner reads long nets behind
 small drivers up to 0.31 ns slower (r12).
+
+Layout update 1.2
+-----------------
+
+Release 1.2 lays out revisions A and B and the grade again, with the same
+RTL, constraints, outline, pins, macros and power grid as release 1.1, so the
+chip's top sees new timing models and clock insertion figures only. Each
+change is a setting of each design in ``flow/flow.mk`` (``LAYOUT_A``,
+``LAYOUT_B``, ``LAYOUT_B146``), and a design takes release 1.2's layout only
+together with its passing sign-off and renewed views (row LU-2). With a
+setting at 1.1 the stage scripts rebuild that design's release 1.1 layout
+byte for byte.
+
+Extraction after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes wire resistance from the technology LEF and times the slow
+corner at 1.12 times the rules' capacitance and the fast corner at 0.88
+times. The flow's routed repairs read the rules' own resistance, about half
+of sign-off's on long nets (r12), at one nominal scale. In release 1.2 the
+route stage extracts with the LEF's resistance and a copy of the rules with
+each corner's capacitance scale, written into the build folder:
+
+1. Setup and slew are repaired on the slow corner's wires.
+2. Hold is repaired on the fast corner's wires, with a margin of 0.03 ns.
+3. Setup is repaired once more on the slow corner's wires, since hold
+   buffers can slow a setup path, and slack over 0.1 ns is given back for
+   area.
+
+The place-and-route stages of release 1.2 also read the platform's copy of
+the cell library, as sign-off and the hand-off do. Its revision is about 5%
+faster at the slow corner than the kit's, which synthesis keeps.
+
+``test_mode`` stays held at 0 during the setup repairs. Released, it opens
+the reset's test bypass from ``rst_n``, and the repair then times that path
+at the functional clock and strings buffers along it for nothing. The final
+timing report takes each corner's parasitics the same way, and
+``6_final.corners.rpt`` gives the worst setup and hold at both corners for
+comparison with sign-off's.
+
+The margins were set again from the first layouts on this extraction (run
+r13). Resistance still spreads net by net, so the slew target after routing
+stays at 1.0 / 1.12 = 0.89 ns, and sign-off read the worst slew 0.04 to
+0.05 ns under it. The flow read setup 0.05 to 0.09 ns under sign-off, so the
+area recovery stops at 0.1 ns, and the grade's second routed repair of
+release 1.1 (0.35 ns of setup and a slew target of 0.85 ns) is dropped. The
+flow read hold 0.01 to 0.03 ns above sign-off on each design's worst
+endpoint, and the hold margin of 0.03 ns stays (row LU-1).
+
+Transport at the east edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 272 transport registers (``rotated_data``, ``rotated_valid`` and
+``rotated_first`` of every lane) are held in a fenced region of 150 x 300 um
+at the east end of the SRAM-free band. A flow script finds it from the
+``rotated_*`` pins and the macros: it is centred on the pins' span and kept
+60 um clear of the macros above and below at the east end, which puts it at
+x = 5,094 to 5,244 um and y = 208 to 507 um. The region holds the 272 scan
+flops at about a third of its area. The long wire from each rotator now lies
+in the register-to-register path, up to about 4.9 mm for lane 0 in a full
+cycle (7.56 ns at 128 MHz, 6.59 ns at the grade), and the output path keeps
+at most a few hundred um of wire within the 3.66 ns (A, B) and 2.69 ns
+(grade) that the budget leaves. The latency stays seven cycles in every lane.
+
+Table words at their macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256x32 macro's read leaves 0.87 ns at the grade for wire, skew and setup
+into the table word register. The 32 data outputs lie along about 400 um of
+the pin edge in two groups of 16, split by the address, clock and enable
+pins. Each lane's 32 word registers are held in two fenced strips, one over
+each group: from the first to the last data output of the group (168.6 um)
+and eight rows deep (30.2 um) past the macro's 12 um halo. The registers are
+assigned to a strip by the data output that drives them, and the middle
+stays free for the address pins' hold buffers (row LU-3).
+
+Lane 7's band, and the reset release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions A and B take the grade's placement blockage north of lane 7's delay
+buffer (see `Build of the grade`_). They also take the grade's balanced reset
+release tree (see `Reset release tree`_). With the transport registers at the
+east end, the repair buffers that carried the release in release 1.1 strung
+up to 40 buffers along the strip, and recovery read +0.05 ns on the new
+extraction in revision B's first layout (run r13).
+
+Area
+~~~~
+
+Under the outline's 60%, revision A's cells may take 2.059 mm2 and had
+2.043 mm2 in release 1.1, so A has about 0.016 mm2 for the repeaters of the
+transport paths, the reset tree and the repairs on the new extraction. Its
+cell area is recorded at every stage (row LU-5). Under 65%, standard cells may
+take 2.364 mm2, which leaves revision B 0.093 mm2 and the grade 0.091 mm2
+over release 1.1.
