@@ -13,6 +13,7 @@ all: gds
 -include tools/equiv.mk
 -include eco/eco.mk
 -include eco/b146.mk
+-include proofs/proofs.mk
 
 SIGNOFF_CONFIG = signoff/penola_dsc.toml
 # Cores for a sign-off run: all by default, fewer where runs go side by side
