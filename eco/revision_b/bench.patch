@@ -220,18 +220,18 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 +    it.tag = 1'b0;
 +    it.offset = '0;
 +    it.deferred = 1'b0;
-+    return it;
-+  endfunction
-+
+     return it;
+   endfunction
+ 
+-  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [1:0] sat);
 +  // Replays carry the tag and offset of the frame that follows them
 +  function automatic item_t stamp(item_t it, model_t r, bit deferred);
 +    it.tag = r.tag;
 +    it.offset = r.offset;
 +    it.deferred = deferred;
-     return it;
-   endfunction
- 
--  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [1:0] sat);
++    return it;
++  endfunction
++
 +  task automatic add_alt(int n, item_t items [4], int len, model_t h, int dused, bit defer, bit [3:0] sat);
      int a;
      a = n_alt[n];
@@ -652,15 +652,18 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      rd_check(lane_addr(0, O_TABLE + 12'h014));
      rd_check(16'h0004);
      wait_clk(1200);
-@@ -2793,6 +2937,7 @@
+@@ -2793,6 +2937,10 @@
    task automatic test_saturation();
      real d0 [LANES];
      real r0 [LANES];
 +    int  other;
++    int  index;
++    longint decided_at;
++    bit [31:0] status;
      // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
      // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
      skew_check = 1'b0;
-@@ -2830,6 +2975,76 @@
+@@ -2830,6 +2978,104 @@
        rd_check(lane_addr(n, O_ACTIVE));
      end
      quiet_check();
@@ -734,10 +737,38 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 +    for (int n = 0; n < lanes_n; n++)
 +      require(d_prev[n] == 512 && $signed({{2{mdl[n].model[65]}}, mdl[n].model}) > READ_MAX,
 +              $sformatf("lane %0d held at 512 with M above it", n));
++
++    // The rate held at its limit by a small ACCEL. From SHADOW_RATE 0x7FFF_FFFF and ACCEL 0x03FF_FFFF
++    // the rate sum is clamped first at n = 65, and again at every later index, since each adds ACCEL to
++    // the limit. The model steps an index only after the commit at cycle 224 of the slot whose cycle 64
++    // decided the index before, so bit 6 cleared right after a decision must be set again by the next.
++    valid_mode = 1;
++    for (int n = 0; n < lanes_n; n++)
++      set_words(n, 32'h0000_0000, 32'h7FFF_FFFF, 32'h03FF_FFFF, 32'h0);
++    epoch_request(0, 0);
++    wait_all_past(last_switch + 66);
++    for (int n = 0; n < lanes_n; n++) begin
++      require(mdl[n].rate == 64'h7FFF_FFFF_FFFF_FFFF, $sformatf("lane %0d's rate at its limit", n));
++      wait_index(n, next_k[n] + 1);
++      decided_at = cyc;
++      for (int i = 0; i < 2; i++) begin
++        index = next_k[n];
++        wr32(lane_addr(n, O_STATUS), 32'h0000_0040);
++        if (cyc - decided_at > 120)
++          fail($sformatf("bench: lane %0d's bit 6 cleared %0d cycles after a decision, too late", n, cyc - decided_at));
++        wait_index(n, index + 1);
++        decided_at = cyc;
++        rd32(lane_addr(n, O_STATUS), status);
++        if (!status[6])
++          fail($sformatf("lane %0d: STATUS bit 6 is clear after index %0d, whose rate sum is clamped", n, index));
++      end
++    end
++    drain();
++    quiet_check();
    endtask
  
    // Epochs in the last cycles of an input frame at integer delay 512
-@@ -2886,6 +3101,8 @@
+@@ -2886,6 +3132,8 @@
      rd_check(16'h0004);
      rd_check(16'h000C);
      rd_check(lane_addr(1, O_SHD));
@@ -746,7 +777,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
      // spectra with an empty slope queue are dropped and counted
      fb_inject[5] = 2;
-@@ -2900,7 +3117,7 @@
+@@ -2900,7 +3148,7 @@
      wr32(lane_addr(5, O_STATUS), 32'h0000_0008);
      rd_check(lane_addr(5, O_STATUS));
  
@@ -755,7 +786,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_CONTROL), 32'hFFFF_FFFE);
        rd_check(lane_addr(n, O_CONTROL));
-@@ -2994,11 +3211,26 @@
+@@ -2994,11 +3242,26 @@
    task automatic test_long_count();
      bring_up();
      valid_mode = 1;
