@@ -45,7 +45,7 @@ fi
 cp "$here/$proof.sby" "$here/$proof.sv" "$work/"
 
 cd "$work"
-limit=${PROOF_TIMEOUT:-600}
+limit=${PROOF_TIMEOUT:-120}
 start=$(date +%s)
 timeout "$limit" sby -f "$proof.sby" proof > proof.log 2>&1
 proof_rc=$?

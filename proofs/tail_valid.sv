@@ -161,8 +161,9 @@ module tail_valid_proof (
         assert (reference_word_valid == mutant_word_valid);
     end
 
-    // How the tails relate, which the induction needs. The mutant clears its written count whenever three beats wait, and then
-    // writes the same partial word again, which the reference's memory already holds.
+    // How the tails relate, which the induction needs. The mutant clears its written count whenever
+    // three beats wait, and then writes the same partial word again, which the reference's memory
+    // already holds.
     wire [1:0] beats = reference_position[1:0];
 
 `ifndef NEGATIVE

@@ -469,3 +469,4 @@ Records:
 - ``r12_b146_lane7_band.rst``: lane 7's north band kept clear, and routed margins for the slow corner
 - ``s10_b146_release.rst``: whole (s10) and release (s11) sign-off of the speed grade B146, and revision B's extra DRC rules
 - ``s12_clean_make_signoff.rst``: ``make signoff`` of all three from a clean checkout (release 1.1), and revision B's record renewed (s13)
+- ``s14_mutants.rst``: the surviving mutants of A, B and the grade, answered by proofs (``make proofs``) and a saturation check
