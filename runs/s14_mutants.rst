@@ -133,10 +133,10 @@ the failing assertion of that case.
 Proofs
 ------
 
-A proof instantiates the module from the design's own sources and the copy
-that ``proofs/mutate.py`` writes with the mutant in, and asserts that their
-outputs agree. The copies leave out the modules' own assertions, as the mutant
-draw does. Most proofs are closed by PDR. The delay buffer's and the
+A proof instantiates two copies of the module that ``proofs/mutate.py``
+writes from the design's sources, one as it is and one with the mutant in,
+and asserts that their outputs agree. The copies leave out the modules' own
+assertions, as the mutant draw does. Most proofs are closed by PDR. The delay buffer's and the
 scheduler's need invariants that relate the two copies' registers, which the
 copies bring out as probe ports, and they close by k-induction at depth 8 and
 6. Their negative cases are bounded searches of 24 and 40 cycles. The delay
@@ -145,7 +145,7 @@ solver picks freely, and both copies get the same read data. With reads equal
 and every word equal, that read data is what each memory would return. The
 ``slot_next`` proof states the register from ``penola_lane`` again instead of
 reading ``penola_lane.v``, which holds SRAMs and multipliers. All 24 proofs
-(eight cases, three designs) pass in under two minutes on one core::
+(eight cases, three designs) pass in about two and a half minutes on one core::
 
     PROOF PASS tail_valid (b146): proved in 1 s; negative case fails in 12 s, step 16, at tail_valid.sv:155: assert (reference_watched == mutant_watched);
     PROOF PASS request_address (a): proved in 1 s; negative case fails in 1 s, step 5, at request_address.sv:139: assert (reference_request_address == mutant_request_address);
