@@ -94,7 +94,7 @@ signoff-early-b146: place-b146
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b146
 
 # The grade's part of the landing check, in this order
-CI_B146 = model-test-b146 signoff-function-b146 gds-b146 flow-gate-b146 equiv-b146 signoff-early-b146 \
+CI_B146 = model-test-b146 proofs-b146 signoff-function-b146 gds-b146 flow-gate-b146 equiv-b146 signoff-early-b146 \
 	check-floorplan-b146 check-same-layout-b146 check-utilization-b146 check-scan-shift-b146 check-xprop-b146 \
 	check-reset-tree-b146
 ci-b146:

@@ -90,7 +90,7 @@ signoff-early-b: place-b
 	signoff run $(REVB_CONFIG) --early $(REVB_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b
 
 # Revision B's part of the landing check, in this order
-CI_B = model-test-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
+CI_B = model-test-b proofs-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
 	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b $(RESET_TREE_B)
 ci-b:
 	$(MAKE) --no-print-directory -j1 $(CI_B)
