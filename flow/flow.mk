@@ -21,9 +21,9 @@ export FLOW_VARIANT
 # Layout release of each design. Release 1.2 adds routed repairs at each corner on sign-off's
 # extraction, the transport region at the east edge, the table word strips and lane 7's north
 # band. A design is switched to it together with its passing sign-off and renewed views.
-LAYOUT_A = 1.1
-LAYOUT_B = 1.1
-LAYOUT_B146 = 1.1
+LAYOUT_A = 1.2
+LAYOUT_B = 1.2
+LAYOUT_B146 = 1.2
 # LAYOUT=1.2 on the command line tries the new layout in any build folder.
 LAYOUT_RELEASE = $(or $(LAYOUT),$(if $(filter %_b,$(FLOW_BUILD)),$(LAYOUT_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(LAYOUT_B146),$(LAYOUT_A))))
 LAYOUT_FILES = $(if $(filter 1.2,$(LAYOUT_RELEASE)),flow/$(DESIGN)/layout_1_2.tcl flow/lib/corner_extraction.tcl \

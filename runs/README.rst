@@ -440,6 +440,116 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.271
      - 63.5%
+   * - r13 revision A, first layout of release 1.2
+     - ff922d4
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.586
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 2.064
+     - 60.07%
+   * - r13 revision B, first layout of release 1.2
+     - ff922d4
+     - 5,233.9 x 1,164.2
+     - GDS
+     - -0.338
+     - -2.599
+     - +0.039
+     - 0
+     - 0
+     - 2.286
+     - 63.7%
+   * - r13 revision A, reset tree, test_mode held, area recovery
+     - ff922d4
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.149
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 2.042
+     - 59.71%
+   * - r13 grade, first layout of release 1.2 (grade's routed margins)
+     - ff922d4
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.384
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.291
+     - 63.80%
+   * - r13 revision A, the platform's cell library
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.143
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.040
+     - 59.69%
+   * - r13 revision B, the platform's cell library
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.112
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 2.255
+     - 63.21%
+   * - r13 grade, A's and B's margins
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.265
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2.293
+     - 63.84%
+   * - s15 sign-off of revision A, release 1.2
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.233
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2.040
+     - 59.69%
+   * - s15 sign-off of revision B, release 1.2
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.202
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2.255
+     - 63.21%
+   * - s15 sign-off of the grade, release 1.2
+     - cb004c6
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.331
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.293
+     - 63.84%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -470,3 +580,5 @@ Records:
 - ``s10_b146_release.rst``: whole (s10) and release (s11) sign-off of the speed grade B146, and revision B's extra DRC rules
 - ``s12_clean_make_signoff.rst``: ``make signoff`` of all three from a clean checkout (release 1.1), and revision B's record renewed (s13)
 - ``s14_mutants.rst``: the surviving mutants of A, B and the grade, answered by proofs (``make proofs``) and a saturation check
+- ``r13_layout_update.rst``: layout update 1.2, its first layouts, the extraction and cell library against sign-off, and the margins set again
+- ``s15_release_1_2_signoff.rst``: whole sign-off of the release 1.2 layouts of all three designs
