@@ -665,6 +665,84 @@ the same slack at all 964 ports as the project's constraints, in both modes at
 all three corners (hand-off B146). As for revisions A and B, the models'
 clock-to-output arcs carry no on-chip variation derate.
 
+Release 1.2
+-----------
+
+Release 1.2 lays out all three designs again in the same outline, pins, pin
+order, macro placement and power grid (*Penola-DSC release notes, Release
+1.2*). The chip's floorplan, supply and pin connections stay as they are.
+The top takes the new LEF, Liberty, SDC and SPEF from ``make handoff``,
+``make handoff-b`` and ``make handoff-b146`` (committed LEF and Liberty in
+``views/``), and balances its clock to the new insertion figures below. The
+tables above that name the A release, B release or grade run give release
+1.1's figures.
+
+Figures of the whole sign-off runs s15 and of the hand-off on the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+     - Speed grade B146
+   * - Mean ``clk`` insertion, slow, typical, fast, release 1.1 (ns)
+     - 1.700, 1.082, 0.731
+     - 1.788, 1.143, 0.771
+     - 1.831, 1.184, 0.813
+   * - Mean ``clk`` insertion, slow, typical, fast, release 1.2 (ns)
+     - 1.815, 1.156, 0.780
+     - 1.882, 1.209, 0.826
+     - 1.709, 1.098, 0.751
+   * - Mean ``pclk`` insertion, slow, typical, fast, release 1.2 (ns)
+     - 0.906, 0.577, 0.389
+     - 1.248, 0.798, 0.548
+     - 1.036, 0.667, 0.459
+   * - Port registers' spread about the mean, slow corner (ns)
+     - 0.109
+     - 0.156
+     - 0.148
+   * - Clock-to-output at ``rotated_*``, slow corner (ns)
+     - 2.55 to 3.25
+     - 2.64 to 3.34
+     - 2.37 to 3.09
+   * - Clock-to-output at ``rotated_*``, fast corner (ns)
+     - 0.98 to 1.14
+     - 1.02 to 1.21
+     - 0.91 to 1.09
+   * - Slack of the ``rotated_*`` output budget, slow corner setup and fast
+       corner hold (ns)
+     - +2.320, +0.192
+     - +2.297, +0.183
+     - +1.386, +0.147
+   * - Power on the bench's workload
+     - 167.9 mW
+     - 162.7 mW
+     - 188.1 mW
+   * - Static drop, VDD and VSS
+     - 0.118% and 0.128%
+     - 0.161% and 0.124%
+     - 0.187% and 0.140%
+   * - Timing models against the block, over both checks and all three corners
+     - within 0.043 ns, at most 0.031 ns optimistic
+     - within 0.022 ns, at most 0.021 ns optimistic
+     - within 0.038 ns, at most 0.004 ns optimistic
+
+The mean ``clk`` insertion moved by 0.05 to 0.12 ns in every design and at
+every corner, more than the 0.02 ns that the top could absorb (row LU-4 of
+*Penola-DSC plan review*). The transport region and the reset release tree
+change the tree's loads. The top must therefore balance its ``clk`` tree to
+the release 1.2 figures of the design that it holds, and take that design's
+release 1.2 SDCs, whose port delays fold in the new arrival at the port
+registers. ``pclk`` moved as well (A's by -0.35 ns at the slow corner), and
+the same holds for it.
+
+The clock-to-output at the ``rotated_*`` pins now comes from transport
+registers at the east end of the band, 150 um at most from the pins'
+edge, so it spreads by at most 0.66 ns across a lane's 34 pins at the slow
+corner, where release 1.1 spread by up to 1.39 ns (``make path-figures``).
+The lanes' spectrum latency is unchanged, seven cycles in every lane.
+
 Not checked yet
 ---------------
 

@@ -14,36 +14,33 @@ outline and pins.
 
 ![Routed revision A](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from revision A's final routed
-layout (signed off in s07): delay buffers in two staggered rows at the north edge, sine tables
-along the south edge, and the SRAM-free band between them.
+The picture is made by `make doc/layout.png` from revision A's release 1.2
+layout (signed off in s15): delay buffers in two staggered rows at the north
+edge, sine tables along the south edge, the SRAM-free band between them, the
+transport region at the band's east end and lane 7's blocked band at the
+north-east corner.
 
 ## Status
 
-Release 1.1 is the design at commit 4a2dc2a, and the commits after it change
-only records and documents. It delivers revisions A and B of release 1.0 and
-the speed grade B146, and all three are signed off in the outline fixed at
-RTL freeze. `make signoff` from a clean checkout of commit 1d44f97 (run s12,
-133 minutes) rebuilt the three layouts byte for byte against the ones that
-the sign-off runs judged, built every hand-off view (the committed ones
-matched), and gave `SIGNOFF PASS penola_dsc: 30 passed`,
+All three designs are on their release 1.2 layouts (*Layout update 1.2* in
+`doc/specification.rst`, run r13): routed repairs on sign-off's extraction at
+each corner, the transport registers at the east edge, the table word
+registers at their sine tables, lane 7's north band kept clear and the
+balanced reset release tree in every design. Each passed its whole sign-off
+with its renewed views (s15): `SIGNOFF PASS penola_dsc: 30 passed`,
 `SIGNOFF PASS penola_dsc_b: 31 passed` and
-`SIGNOFF PASS penola_dsc_b146: 31 passed`, with the recorded figures. Every
-own check passed after each. The commits up to 4a2dc2a only move the
-place-and-route tool's own commands into `tools/` and change comments, and
-with them the layouts rebuild with the same DEF, netlist, SPEF and GDS.
-Nothing stands in the pending list.
+`SIGNOFF PASS penola_dsc_b146: 31 passed`, and every own check passed after
+each. Nothing stands in the pending list. Release 1.2 is not made yet: the
+release runs (`--release`) and a `make signoff` from a clean checkout of the
+release 1.2 layouts have not been run (`doc/release.rst`).
 
-The release runs with the release bars were s07 for revisions A and B
-(`SIGNOFF PASS`, 31 and 32 checks) and s11 for the grade (32 checks).
-Revision B's configuration also holds its ports, pins, pin order and outline
-to revision A's routed layout (no change), and the grade's does the same. The
-grade's first sign-off (s08) had failed on the slew of one net round lane 7's
-delay buffer. The fix keeps the band north of that buffer clear of cells and
-gives the last repair after routing more margin (r12). The kit's extra DRC
-rules passed on the final layouts of A and B (s09, s10), and the density
-rules were not run. The release notes, with what was not run and the known
-weaknesses, are in `doc/release.rst`.
+Release 1.1 (commit 4a2dc2a) is the previous release, with the same RTL and
+outline. With their layout settings at 1.1 in `flow/flow.mk`, the stage
+scripts still rebuild its three layouts byte for byte (DEF c56d05cd,
+2ba8dee4, 82ad40df). The surviving mutants of all three designs are answered
+by proofs (`make proofs`) and one new check in revision B's bench (s14). The
+release notes, with what was not run and the known weaknesses, are in
+`doc/release.rst`.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
@@ -56,18 +53,18 @@ still rebuilds from its own files.
 
 | Target (the specification's) | Revision A | Revision B | Speed grade B146 |
 |---|---|---|---|
-| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.771 ns (func), +4.123 ns (shift), s07 | +0.668 ns (func), +4.645 ns (shift), s07 | clk at 146.29 MHz: +0.178 ns (func), +3.386 ns (shift), s10 |
-| Hold 50 ps, fast corner | hold slack +0.036 ns, s07 | +0.044 ns, s07 | +0.029 ns, s10 |
-| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.165 ns, s07 | pass, spread 0.144 ns, s07 | pass, spread 0.085 ns, s10 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s07 | 7 cycles, spread 0, s10 |
-| A frame per 256 cycles on each lane | 256 cycles, s07 | 256 cycles, s07 | 256 cycles, s10 |
-| Maximum transition 1.0 ns | electrical passes, s07 | electrical passes, s07 (failed in s05, fixed) | electrical passes, worst 0.869 ns, s10 (failed in s08, fixed in r12) |
-| Static IR drop 3% per rail | 0.114%, fed at the chip's TopMetal2 crossings, s07 | 0.132%, s07 | 0.145%, s10 |
-| Utilization 60% with revision A, at most 65% with revision B | 59.7%, s07 | 63.48%, s07 and own check | 63.50%, s10 and own check |
-| About 106,000 cells | 104,437 synthesized, s07 | 110,112 synthesized, s07 | 111,674 synthesized, r10 |
-| DRC and LVS clean | 0 markers, LVS clean, s07 (extra rules: 0 markers, s09) | 0 markers, LVS clean, s07 (extra rules: 0 markers, s10) | 0 markers, LVS clean, s10 |
-| Same outline, pins, macro placement and grid in revision B | reference | 0 changes in ports, pins, pin order, outline (s07); 16 macros and 106,551 supply shapes equal (own check, r07) | 0 changes in ports, pins, pin order, outline (s10); macros and supply shapes equal (own check) |
-| Clock insertion for the top (not a target) | clk 1.70 ns slow, 0.73 ns fast, s07 | 1.79 ns slow, 0.77 ns fast, s07 | 1.831 ns slow, 0.813 ns fast, s10 |
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.233 ns (func), +4.108 ns (shift), s15 | +0.202 ns (func), +5.159 ns (shift), s15 | clk at 146.29 MHz: +0.331 ns (func), +3.628 ns (shift), s15 |
+| Hold 50 ps, fast corner | hold slack +0.010 ns (func), +0.055 ns (shift), s15 | +0.018 ns, +0.057 ns, s15 | +0.036 ns, +0.051 ns, s15 |
+| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.109 ns, s15 | pass, spread 0.156 ns, s15 | pass, spread 0.148 ns, s15 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s15 | 7 cycles, spread 0, s15 | 7 cycles, spread 0, s15 |
+| A frame per 256 cycles on each lane | 256 cycles, s15 | 256 cycles, s15 | 256 cycles, s15 |
+| Maximum transition 1.0 ns | electrical passes, worst 0.839 ns, s15 | passes, worst 0.851 ns, s15 | passes, worst 0.887 ns, s15 |
+| Static IR drop 3% per rail | 0.128%, fed at the chip's TopMetal2 crossings, s15 | 0.161%, s15 | 0.187%, s15 |
+| Utilization 60% with revision A, at most 65% with revision B | 59.69%, s15 and own check | 63.21%, s15 and own check | 63.84%, s15 and own check |
+| About 106,000 cells | 104,437 synthesized, s15 | 110,112 synthesized, s15 | 111,658 synthesized, s15 |
+| DRC and LVS clean | 0 markers, LVS clean, s15 | 0 markers, LVS clean, s15 | 0 markers, LVS clean, s15 |
+| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s15 | 0 changes in ports, pins, pin order, outline against A (s15); macros and supply shapes equal (own check) | the same as B (s15) |
+| Clock insertion for the top (not a target) | clk 1.815 ns slow, 0.780 ns fast, s15 | 1.882 ns slow, 0.826 ns fast, s15 | 1.709 ns slow, 0.751 ns fast, s15 |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
 recorded figures of both revisions and the grade (`penola_dsc`, `penola_dsc_b`
@@ -88,8 +85,9 @@ router markers), the equivalence proof of the routed netlist against the RTL,
 the sign-off command's early check on the placed design, and the project's
 own checks of the floorplan, scan shift and reset X. For revision B it also
 holds macros, outline and every supply shape to revision A's routed layout
-and its utilization to 65%, and the grade's the same and its core reset tree.
-The own checks' bad inputs are run once.
+and its utilization to 65%, and the grade's the same. In every design it checks the core reset tree and
+runs the mutant proofs, and it holds revision A to a digest of its release
+1.1 layout. The own checks' bad inputs are run once.
 
 Other targets: `make bench` and `make bench-4state` (testbench),
 `make model` (Murphi models of the frame scheduler, outside CI), `make synth`
@@ -98,7 +96,11 @@ to `make gds` (one per stage), the same for revision B with a `-b` suffix
 views for the chip's top, see `doc/integration.rst`), `make views` to renew
 the committed views, `make retime` (a routed database under other constraints), `make extra-drc`
 and `make extra-drc-b` (the kit's extra DRC rules, hours on one core), and
-`make signoff` (the whole sign-off of the three and the own checks).
+`make signoff` (the whole sign-off of the three and the own checks),
+`make proofs` (proofs that the surviving mutants change no port where the
+interface gives a value, run s14) and `make path-figures` (clock-to-output at
+`rotated_*` by lane, and the transport and table word paths, from the
+hand-off's parasitics).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools named in `tools/README.rst`. Only `SIGNOFF PASS` is signed off.
@@ -117,6 +119,7 @@ the tools named in `tools/README.rst`. Only `SIGNOFF PASS` is signed off.
 | `signoff/` | sign-off configurations of both revisions and the grade, locked limits, drop-analysis feed points |
 | `views/` | committed LEF abstracts and Liberty models of both revisions and the grade, made by `make views`, `make views-b` and `make views-b146` |
 | `doc/` | specification, interface, scheduler rules, plan review, integration notes and release notes |
+| `proofs/` | proofs of the surviving mutants against their modules (`make proofs`) |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
