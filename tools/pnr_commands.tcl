@@ -12,13 +12,6 @@ proc clock_trees_bounded {max_skew args} {
     clock_tree_synthesis -max_skew $max_skew {*}$args
 }
 
-# Repair on extracted wires
-# Repairs, routes and extracts again in rounds and undoes a round that made things worse.
-# -case_ports lets repair_design check the limits of nets behind ports held by case analysis.
-proc repair_on_extracted_wires {extraction_rules args} {
-    repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] -design_args {-case_ports} {*}$args
-}
-
 # Extraction handed straight to the timer, without a list of couplings
 # Further options, such as -lef_res, go to the extraction.
 proc extract_for_timer {extraction_rules args} {
@@ -26,7 +19,9 @@ proc extract_for_timer {extraction_rules args} {
 }
 
 # Setup and slew repair on extracted wires, hold left as it is
+# Repairs, routes and extracts again in rounds and undoes a round that made things worse.
 # extract_options go to every extraction of the rounds, such as a corner's rules file and -lef_res.
+# -case_ports lets repair_design check the limits of nets behind ports held by case analysis.
 proc repair_setup_on_extracted_wires {extract_options args} {
     repair_routed_timing -extract_args $extract_options -design_args {-case_ports} -skip_hold {*}$args
 }
