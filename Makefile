@@ -40,10 +40,7 @@ signoff-early: place
 # Each revision's part runs in order, and the three run side by side at a pinned thread count, each
 # with its log in build/ci.
 CI_THREADS ?= 4
-# Layout release 1.2 gives revisions A and B the balanced reset release tree, and its check
-RESET_TREE_A = $(if $(filter 1.2,$(LAYOUT_A)),check-reset-tree)
-RESET_TREE_B = $(if $(filter 1.2,$(LAYOUT_B)),check-reset-tree-b)
-CI_A = model-test proofs-a signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop $(RESET_TREE_A)
+CI_A = model-test proofs-a signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop check-reset-tree
 .PHONY: ci ci-a ci-part-a ci-part-b ci-part-b146
 ci: rev-b146-source
 	@mkdir -p build/ci
@@ -80,9 +77,9 @@ signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b146
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory -k proofs-a flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative $(RESET_TREE_A) || status=1; \
+	$(MAKE) --no-print-directory -k proofs-a flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative check-reset-tree || status=1; \
 	signoff run $(REVB_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b || status=1; \
-	$(MAKE) --no-print-directory -k proofs-b flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b $(RESET_TREE_B) || status=1; \
+	$(MAKE) --no-print-directory -k proofs-b flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b check-reset-tree-b || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b146 || status=1; \
 	$(MAKE) --no-print-directory -k proofs-b146 flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
 		check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 || status=1; \

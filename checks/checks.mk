@@ -29,7 +29,7 @@ checks: check-floorplan check-utilization check-scan-shift check-xprop
 
 # BEFORE_STITCHING=1 lets a stage ahead of scan stitching pass without chains.
 check-floorplan:
-	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) -release $(LAYOUT_RELEASE) $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
+	$(call layout_check,checks/floorplan.tcl,-def $(CHECK_DEF) -design $(DESIGN) -revision $(CHECK_REVISION) -release 1.2 $(if $(filter 1,$(BEFORE_STITCHING)),-before_stitching),floorplan)
 
 check-utilization:
 	$(call layout_check,checks/utilization.tcl,-def $(UTILIZATION_DEF) -design $(DESIGN) -max $(UTILIZATION_MAX),utilization)

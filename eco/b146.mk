@@ -10,7 +10,7 @@ GRADE_FLOW = build/penola_dsc_b146
 GRADE_CONFIG = signoff/penola_dsc_b146.toml
 GRADE_PERIOD_NS = 6.8359375
 GRADE_FILES = $(shell sed 's#^#$(GRADE_SRC)/#' $(GRADE_SRC)/rtl/files.f)
-GRADE_VARIANT_FILES = flow/penola_dsc/b146.tcl flow/penola_dsc/lane7_north_band.tcl flow/penola_dsc/reset_tree.tcl flow/penola_dsc/reset_tree_sizes.tcl flow/penola_dsc/routed_margins.tcl
+GRADE_VARIANT_FILES = flow/penola_dsc/b146.tcl flow/penola_dsc/lane7_north_band.tcl flow/penola_dsc/reset_tree.tcl flow/penola_dsc/reset_tree_sizes.tcl
 
 .PHONY: rev-b146-source bench-b146 bench-4state-b146 model-test-b146 synth-b146 place-b146 cts-b146 grt-b146 \
 	gds-b146 flow-gate-b146 equiv-b146 check-same-layout-b146 check-utilization-b146 check-floorplan-b146 \

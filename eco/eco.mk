@@ -91,6 +91,6 @@ signoff-early-b: place-b
 
 # Revision B's part of the landing check, in this order
 CI_B = model-test-b proofs-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
-	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b $(RESET_TREE_B)
+	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b check-reset-tree-b
 ci-b:
 	$(MAKE) --no-print-directory -j1 $(CI_B)

@@ -15,21 +15,12 @@ VARIANT_FILES ?=
 SDC_NAME ?= $(DESIGN)
 FUNC_SDC = constraints/$(SDC_NAME).func.sdc
 SDC_FILES = $(wildcard constraints/$(SDC_NAME).*.sdc)
+# The layout of release 1.2 (flow/penola_dsc/layout_1_2.tcl) and the files that it sources
+LAYOUT_FILES = flow/$(DESIGN)/layout_1_2.tcl flow/lib/corner_extraction.tcl flow/$(DESIGN)/transport_region.tcl \
+	flow/$(DESIGN)/table_word_strips.tcl flow/$(DESIGN)/lane7_north_band.tcl flow/$(DESIGN)/reset_tree.tcl \
+	flow/$(DESIGN)/reset_tree_sizes.tcl
 FLOW_LIB = flow/lib/common.tcl $(PNR_COMMANDS) flow/$(DESIGN)/setup.tcl $(VARIANT_FILES) $(LAYOUT_FILES)
 export FLOW_VARIANT
-
-# Layout release of each design. Release 1.2 adds routed repairs at each corner on sign-off's
-# extraction, the transport region at the east edge, the table word strips and lane 7's north
-# band. A design is switched to it together with its passing sign-off and renewed views.
-LAYOUT_A = 1.2
-LAYOUT_B = 1.2
-LAYOUT_B146 = 1.2
-# LAYOUT=1.2 on the command line tries the new layout in any build folder.
-LAYOUT_RELEASE = $(or $(LAYOUT),$(if $(filter %_b,$(FLOW_BUILD)),$(LAYOUT_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(LAYOUT_B146),$(LAYOUT_A))))
-LAYOUT_FILES = $(if $(filter 1.2,$(LAYOUT_RELEASE)),flow/$(DESIGN)/layout_1_2.tcl flow/lib/corner_extraction.tcl \
-	flow/$(DESIGN)/transport_region.tcl flow/$(DESIGN)/table_word_strips.tcl flow/$(DESIGN)/lane7_north_band.tcl \
-	flow/$(DESIGN)/reset_tree.tcl flow/$(DESIGN)/reset_tree_sizes.tcl)
-export LAYOUT_RELEASE
 LOGS = $(FLOW_BUILD)/logs
 
 # Slow-corner views that give the cell areas by unit

@@ -10,27 +10,21 @@ load_stage 5_2_route
 write_verilog $results/6_final.v
 save_stage 6_final
 
-if {$routed_extraction eq "corners"} {
-
-    # Nominal parasitics for the own checks, then each corner's, which the timer keeps
-    extract_for_timer $extraction_rules -lef_res
-    write_spef $results/6_final.spef
-    foreach corner {fast slow} {
-        extract_for_timer [corner_rules_file $corner] -lef_res
-        write_spef $results/6_final.$corner.spef
-    }
-    read_spef -corner fast $results/6_final.fast.spef
-
-    # Worst slacks of both kinds at both corners, beside sign-off's
-    set out [open $reports/6_final.corners.rpt w]
-    foreach corner {slow fast} {
-        puts $out [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
-            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-    }
-    close $out
-} else {
-    extract_for_timer $extraction_rules
-    write_spef $results/6_final.spef
+# Nominal parasitics for the own checks, then each corner's, which the timer keeps
+extract_for_timer $extraction_rules -lef_res
+write_spef $results/6_final.spef
+foreach corner {fast slow} {
+    extract_for_timer [corner_rules_file $corner] -lef_res
+    write_spef $results/6_final.$corner.spef
 }
+read_spef -corner fast $results/6_final.fast.spef
+
+# Worst slacks of both kinds at both corners, beside sign-off's
+set out [open $reports/6_final.corners.rpt w]
+foreach corner {slow fast} {
+    puts $out [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+close $out
 source flow/lib/report.tcl
 report_stage 6_final

@@ -17,40 +17,23 @@ if {$antenna_nets > 0} {
     detailed_route -output_drc $reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
 }
 
-# Repairs on extracted wires. Hold into the SRAMs' address and data pins is what extraction
-# shows short of the estimate.
-# The test ports leave case analysis for these repairs, because the limits of a net held constant
-# are not checked, so a long scan_en branch that extraction put over the slew limit was never
-# repaired (run r06).
-set test_ports [get_ports {scan_en test_mode}]
-if {$routed_extraction eq "corners"} {
-
-    # Setup and slew on the slow corner's wires, then hold on the fast corner's, each as sign-off
-    # extracts them. Hold buffers can slow a setup path, so setup is repaired once more, and its
-    # slack over the target is given back for area.
-    # test_mode stays held for setup. Lifted, it opens the reset's test bypass from rst_n, which
-    # the repair would then time at the functional clock and buffer for nothing.
-    set_max_transition $routed_max_transition [current_design]
-    set scan_enable [get_ports scan_en]
-    set test_mode [get_ports test_mode]
-    unset_case_analysis $scan_enable
-    repair_setup_on_extracted_wires [corner_extraction slow]
-    unset_case_analysis $test_mode
-    repair_hold_on_extracted_wires [corner_extraction fast] -hold_margin $routed_hold_margin
-    set_case_analysis 0 $test_mode
-    repair_setup_on_extracted_wires [corner_extraction slow] {*}$routed_recovery
-    set_case_analysis 0 $scan_enable
-
-} else {
-
-    # The extraction here is nominal, while sign-off times the slow corner with 1.12 times its
-    # capacitance, so the repairs aim under the 1.0 ns slew limit divided by that factor (run s05).
-    # Sign-off also reads about twice this extraction's wire resistance on long nets (run r12).
-    set_max_transition [expr {1.0 / 1.12}] [current_design]
-    unset_case_analysis $test_ports
-    repair_on_extracted_wires $extraction_rules -hold_margin 0.03
-    set_case_analysis 0 $test_ports
-}
+# Repairs on extracted wires, each corner's as sign-off extracts them: setup and slew on the slow
+# corner's wires, then hold on the fast corner's. Hold buffers can slow a setup path, so setup is
+# repaired once more, and its slack over the target is given back for area.
+# scan_en leaves case analysis for these repairs, because the limits of a net held constant are not
+# checked, so a long scan_en branch that extraction put over the slew limit was never repaired
+# (run r06). test_mode stays held for setup. Lifted, it opens the reset's test bypass from rst_n,
+# which the repair would then time at the functional clock and buffer for nothing.
+set_max_transition $routed_max_transition [current_design]
+set scan_enable [get_ports scan_en]
+set test_mode [get_ports test_mode]
+unset_case_analysis $scan_enable
+repair_setup_on_extracted_wires [corner_extraction slow]
+unset_case_analysis $test_mode
+repair_hold_on_extracted_wires [corner_extraction fast] -hold_margin $routed_hold_margin
+set_case_analysis 0 $test_mode
+repair_setup_on_extracted_wires [corner_extraction slow] {*}$routed_recovery
+set_case_analysis 0 $scan_enable
 run_variant_steps routed
 
 # Fill without decap, which breaks Metal1 spacing beside some cells

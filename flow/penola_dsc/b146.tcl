@@ -8,8 +8,9 @@ dict lappend variant_steps placed flow/penola_dsc/reset_tree.tcl
 # Its buffers sized again once legalization and the clock tree have moved its registers
 dict lappend variant_steps clocked flow/penola_dsc/reset_tree_sizes.tcl
 
-# Routed repair again with margins for sign-off's slow corner
-dict lappend variant_steps routed flow/penola_dsc/routed_margins.tcl
+# No second routed repair: the grade's routed margins of release 1.1 (0.35 ns of setup and a slew
+# target of 0.85 ns) covered the old extraction's gap. On sign-off's extraction the flow read the
+# grade's worst setup 0.046 ns under sign-off's (run r13), so it takes revision A's margins.
 
 # Lane 7's band north of its delay buffer kept for the input stage
 dict lappend variant_steps placing flow/penola_dsc/lane7_north_band.tcl

@@ -1,7 +1,6 @@
-# Layout update 1.2: routed repairs at each corner on sign-off's extraction, the transport at the
-# east edge, table words at their macros, and lane 7's north band kept for its input stage
+# Layout of release 1.2: routed repairs at each corner on sign-off's extraction, the transport at
+# the east edge, table words at their macros, and lane 7's north band kept for its input stage
 
-set routed_extraction corners
 source flow/lib/corner_extraction.tcl
 
 # Cell timing as sign-off reads it
@@ -16,8 +15,8 @@ foreach corner {slow fast} {
 
 # Routed slew target
 # Sign-off's scale is now in the extraction, so the 1.12 that the target held is gone from it. The
-# old target stays as a margin for the spread of resistance net by net until the new layouts have
-# measured the remaining gap against sign-off.
+# old target stays as a margin for the spread of resistance net by net, and sign-off read the worst
+# slew 0.04 to 0.05 ns under it (run r13).
 set routed_max_transition [expr {1.0 / 1.12}]
 set routed_hold_margin 0.03
 
@@ -39,14 +38,4 @@ dict lappend variant_steps placing flow/penola_dsc/transport_region.tcl
 dict lappend variant_steps placing flow/penola_dsc/table_word_strips.tcl
 if {[lsearch [dict get $variant_steps placing] flow/penola_dsc/lane7_north_band.tcl] < 0} {
     dict lappend variant_steps placing flow/penola_dsc/lane7_north_band.tcl
-}
-
-# The speed grade's routed margins of release 1.1 (0.35 ns of setup and a slew target of 0.85 ns)
-# covered the old extraction's gap. On the new extraction the flow read the grade's worst setup
-# 0.046 ns under sign-off's, and sign-off read the worst slew of revisions A and B 0.04 to 0.05 ns
-# under the flow's target of 0.89 ns (run r13), so the grade takes the same margins as A and B and
-# runs no second routed repair.
-if {[dict exists $variant_steps routed]} {
-    dict set variant_steps routed [lsearch -all -inline -not -exact [dict get $variant_steps routed] \
-        flow/penola_dsc/routed_margins.tcl]
 }

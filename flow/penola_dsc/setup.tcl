@@ -75,9 +75,5 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
     source flow/$design/$::env(FLOW_VARIANT).tcl
 }
 
-# Layout release
-# Each design is switched to a new layout by its own make setting, so the others keep theirs.
-set routed_extraction nominal
-if {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) eq "1.2"} {
-    source flow/$design/layout_1_2.tcl
-}
+# Layout of release 1.2, which every design takes
+source flow/$design/layout_1_2.tcl
