@@ -367,12 +367,13 @@ are in ``runs/`` and in the release notes of release 1.2.
        passed under it, ``make signoff`` would no longer build a release 1.1
        layout, and every ``[[rebuilt]]`` check would fail on the new Liberty.
      - serious
-     - Each change is a setting of each design (``LAYOUT_A``, ``LAYOUT_B``,
-       ``LAYOUT_B146``), landed switched off. A design is switched on in the
-       landing that carries its whole sign-off pass, run record and renewed
-       views.
-     - ``make signoff`` at every landing of the update, and the release 1.1
-       layouts rebuilt byte for byte with the settings off
+     - Each change is a setting of each design, landed switched off. A
+       design is switched on in the landing that carries its whole sign-off
+       pass, run record and renewed views. Once all three are switched, the
+       settings are taken out.
+     - the release 1.1 layouts rebuilt byte for byte with the settings off
+       (r13), and each design's whole sign-off with its renewed views in the
+       landing that switched it on (s15)
    * - LU-3
      - A region of 100 x 60 um at the 256x32 macro's data pins covers only
        ``A_DOUT[14]`` to ``[17]``. The 32 outputs span about 400 um of the

@@ -743,6 +743,78 @@ edge, so it spreads by at most 0.66 ns across a lane's 34 pins at the slow
 corner, where release 1.1 spread by up to 1.39 ns (``make path-figures``).
 The lanes' spectrum latency is unchanged, seven cycles in every lane.
 
+Clock-to-output at each lane's 34 ``rotated_*`` pins in functional mode, from
+the ``clk`` pin's edge, in ns (``make path-figures`` on the hand-off's
+parasitics). The shift mode gives the same arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - A, slow
+     - A, fast
+     - B, slow
+     - B, fast
+     - Grade, slow
+     - Grade, fast
+   * - 0
+     - 2.62 to 3.08
+     - 1.00 to 1.12
+     - 2.68 to 3.34
+     - 1.02 to 1.21
+     - 2.46 to 3.09
+     - 0.93 to 1.09
+   * - 1
+     - 2.55 to 3.01
+     - 0.98 to 1.10
+     - 2.71 to 3.09
+     - 1.03 to 1.13
+     - 2.37 to 2.76
+     - 0.91 to 1.03
+   * - 2
+     - 2.61 to 3.16
+     - 0.99 to 1.14
+     - 2.65 to 3.15
+     - 1.02 to 1.15
+     - 2.40 to 2.94
+     - 0.92 to 1.05
+   * - 3
+     - 2.59 to 3.25
+     - 0.99 to 1.14
+     - 2.63 to 3.18
+     - 1.02 to 1.15
+     - 2.46 to 2.94
+     - 0.93 to 1.05
+   * - 4
+     - 2.60 to 3.01
+     - 0.99 to 1.09
+     - 2.68 to 3.08
+     - 1.03 to 1.13
+     - 2.44 to 2.92
+     - 0.93 to 1.05
+   * - 5
+     - 2.57 to 3.03
+     - 0.99 to 1.10
+     - 2.67 to 3.12
+     - 1.02 to 1.14
+     - 2.45 to 2.84
+     - 0.93 to 1.03
+   * - 6
+     - 2.63 to 3.13
+     - 1.00 to 1.14
+     - 2.74 to 3.12
+     - 1.05 to 1.14
+     - 2.45 to 2.76
+     - 0.93 to 1.02
+   * - 7
+     - 2.71 to 2.95
+     - 1.03 to 1.09
+     - 2.69 to 2.92
+     - 1.03 to 1.09
+     - 2.43 to 2.61
+     - 0.93 to 0.98
+
+
 Not checked yet
 ---------------
 

@@ -880,11 +880,12 @@ Layout update 1.2
 Release 1.2 lays out revisions A and B and the grade again, with the same
 RTL, constraints, outline, pins, macros and power grid as release 1.1, so the
 chip's top sees new timing models and clock insertion figures only. Each
-change is a setting of each design in ``flow/flow.mk`` (``LAYOUT_A``,
-``LAYOUT_B``, ``LAYOUT_B146``), and a design takes release 1.2's layout only
-together with its passing sign-off and renewed views (row LU-2). With a
-setting at 1.1 the stage scripts rebuild that design's release 1.1 layout
-byte for byte.
+change first landed as a setting of each design, switched off, and a design
+was switched on only together with its passing sign-off and renewed views
+(row LU-2, runs r13 and s15). With all three switched, the settings were
+taken out, and ``flow/penola_dsc/layout_1_2.tcl`` now holds the layout's
+settings for every design. Release 1.1's layouts rebuild from its release
+commit.
 
 Extraction after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
