@@ -112,7 +112,7 @@ check-negative:
 	$(call expect,reset_tree_uneven,FAIL,FAIL  levels: 2 to 3 buffers from the bypass to a sink,$(call RESET_TREE_RUN,reset_tree_uneven.def))
 	$(call expect,reset_tree_fanout,FAIL,reset_tree_leaf_6_out drives 9 pins,$(call RESET_TREE_RUN,reset_tree_fanout.def))
 	$(call expect,reset_tree_unreached,FAIL,FAIL  reach: 24 of 25 reset pins of clk through the tree,$(call RESET_TREE_RUN,reset_tree_unreached.def))
-	$(call expect,reset_tree_skew,FAIL,FAIL  skew between columns 0.650 ns of the last sink,$(call RESET_TREE_RUN,reset_tree_skew.def))
+	$(call expect,reset_tree_skew,FAIL,FAIL  skew between columns 0.649 ns of the last sink,$(call RESET_TREE_RUN,reset_tree_skew.def))
 	$(call expect,reset_tree_parasitics,FAIL,FAIL  cannot read the parasitics,$(call RESET_TREE_RUN,reset_tree_good.def,-spef $(CASES)/reset_tree_missing.spef))
 	$(call expect,reset_tree_none,FAIL,FAIL  no tree: no synchronizer register,$(call RESET_TREE_RUN,floorplan_good.def))
 

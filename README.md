@@ -35,9 +35,10 @@ release runs (`--release`) and a `make signoff` from a clean checkout of the
 release 1.2 layouts have not been run (`doc/release.rst`).
 
 Release 1.1 (commit 4a2dc2a) is the previous release, with the same RTL and
-outline. With their layout settings at 1.1 in `flow/flow.mk`, the stage
-scripts still rebuild its three layouts byte for byte (DEF c56d05cd,
-2ba8dee4, 82ad40df). The surviving mutants of all three designs are answered
+outline, and its layouts rebuild from that commit (DEF c56d05cd, 2ba8dee4,
+82ad40df). The layout changes landed as settings of each design, switched
+off, until each design passed with them, and were then made the only layout
+(r13, s15). The surviving mutants of all three designs are answered
 by proofs (`make proofs`) and one new check in revision B's bench (s14). The
 release notes, with what was not run and the known weaknesses, are in
 `doc/release.rst`.
