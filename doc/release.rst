@@ -3,7 +3,177 @@ Penola-DSC releases
 
 Penola-DSC is delivered in revisions A and B and, since release 1.1, the
 speed grade B146 of revision B. All three share one outline, one set of pins,
-one macro placement and one power grid.
+one macro placement and one power grid. Release 1.2 is in progress: its
+layouts are signed off, and its release runs are not yet made.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out revisions A and B and the speed grade B146 again, with
+the same RTL, constraints, outline, pins, pin order, macro placement and
+power grid as release 1.1 (*Penola-DSC specification, Layout update 1.2*).
+The routed repairs and the flow's final timing use sign-off's extraction at
+each corner and sign-off's cell library, the 272 transport registers lie in a
+region at the east end of the SRAM-free band, each lane's table word
+registers lie in two strips over its sine table's data outputs, revisions A
+and B keep the band north of lane 7's delay buffer clear and take the grade's
+balanced reset release tree (r13). The chip's top sees new timing models and
+new clock insertion figures (*Penola-DSC integration notes, Release 1.2*).
+
+Each design was switched to the new layout by its setting in ``flow/flow.mk``
+together with its whole sign-off and renewed views (s15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Whole sign-off (s15)
+     - Own checks after it
+   * - Revision A
+     - ``SIGNOFF PASS penola_dsc: 30 passed``
+     - all pass
+   * - Revision B
+     - ``SIGNOFF PASS penola_dsc_b: 31 passed``
+     - all pass
+   * - Speed grade B146
+     - ``SIGNOFF PASS penola_dsc_b146: 31 passed``
+     - all pass
+
+Release 1.1 against release 1.2, from sign-off (s12, and ``--only slack`` on
+the rebuilt release 1.1 layouts for its shift-mode hold, and s15), the
+hand-off's parasitics (``make path-figures`` on each release's layout) and the
+flow's reports. Setup is the worst of the register and output checks, which
+in release 1.1 was the output budget on ``rotated_*`` in A and B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A 1.1
+     - A 1.2
+     - B 1.1
+     - B 1.2
+     - Grade 1.1
+     - Grade 1.2
+   * - Sign-off setup, functional / shift (ns)
+     - +0.771 / +4.123
+     - +0.233 / +4.108
+     - +0.668 / +4.645
+     - +0.202 / +5.159
+     - +0.178 / +3.386
+     - +0.331 / +3.628
+   * - Sign-off hold, functional / shift (ns)
+     - +0.036 / +0.091
+     - +0.010 / +0.055
+     - +0.044 / +0.071
+     - +0.018 / +0.057
+     - +0.029 / +0.087
+     - +0.036 / +0.051
+   * - Slack on ``rotated_*``, slow corner (ns)
+     - +0.771
+     - +2.320
+     - +0.668
+     - +2.297
+     - +0.457
+     - +1.386
+   * - Clock-to-output on ``rotated_*``, slow corner, and largest spread in a lane (ns)
+     - 2.39 to 4.68, 1.24
+     - 2.55 to 3.25, 0.66
+     - 2.71 to 4.87, 1.39
+     - 2.64 to 3.34, 0.66
+     - 2.54 to 4.15, 1.12
+     - 2.37 to 3.09, 0.64
+   * - Rotator to transport register, slow corner (ns)
+     - +6.055
+     - +2.895
+     - +5.719
+     - +2.124
+     - +4.591
+     - +1.501
+   * - Table word register, slow corner (ns)
+     - +1.146
+     - +1.654
+     - +1.026
+     - +1.629
+     - +0.496
+     - +0.673
+   * - Flow's worst setup against sign-off's (ns)
+     - +0.679 / +0.771
+     - +0.143 / +0.233
+     - +0.585 / +0.668
+     - +0.112 / +0.202
+     - +0.444 / +0.178
+     - +0.265 / +0.331
+   * - Nets detoured over 0.5 mm, of them round lane 7
+     - 54, 4
+     - 54, 0
+     - 143, 70
+     - 71, 0
+     - 48, 0
+     - 63, 0
+   * - Cell area (mm2), utilization
+     - 2.043, 59.74%
+     - 2.040, 59.69%
+     - 2.271, 63.48%
+     - 2.255, 63.21%
+     - 2.273, 63.50%
+     - 2.293, 63.84%
+   * - Power on the workload (mW)
+     - 163.2
+     - 167.9
+     - 156.4
+     - 162.7
+     - 178.8
+     - 188.1
+
+The grade's flow read setup 0.27 ns above sign-off in release 1.1, which the
+second routed repair's 0.35 ns margin covered. In release 1.2 every design's
+flow reads setup 0.07 to 0.09 ns below sign-off (r13). The output budget on
+``rotated_*`` gains 1.5 ns in A and B and 0.9 ns in the grade, and the long
+wire now lies in the rotator-to-transport path, which keeps at least 1.5 ns.
+The hold figures fall because the hold margin after routing now meets
+sign-off's own reading at the fast corner, and the smallest, A's +0.010 ns,
+sits on the one net of r13 whose resistance the flow reads 4.7 times over.
+Power rises by about 4% in every design, from the reset tree and the
+transport wires.
+
+Not run
+~~~~~~~
+
+* XDRC_STATUS
+* The density rules, on any of the three. They do not apply to this block
+  as delivered: the block has no fill of its own and is filled at the chip's
+  top with the rest of the die, where the kit's density rules are judged over
+  the whole reticle's windows. A density check of the block alone would judge
+  windows that the chip's fill will change.
+* ``signoff run --release`` on the release 1.2 layouts, and ``make signoff``
+  from a clean checkout of release 1.2.
+  Every design passed its whole sign-off, and the own checks passed after
+  each, but the release bars and a clean rebuild of all three with their
+  views wait for the next session.
+* The timing models in a chip's floorplan. They were compared with each
+  design's flat timing only.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Revision A's fast-corner hold is +0.010 ns at sign-off, on lane 3's
+  ``A_DIN[26]``, and the flow reads that endpoint at +0.123 ns. The flow's
+  resistance still spreads net by net against sign-off's (10% of nets under
+  0.63 and 10% over 1.25 of sign-off's in A), so a routed hold margin does not
+  reach such a net (r13).
+* The flow reads setup 0.07 to 0.09 ns under sign-off in A and B, more than
+  the 0.05 ns aimed at (row LU-1). The gap is on the safe side.
+* The mean ``clk`` insertion moved by more than 0.02 ns in every design, so
+  the chip's top must balance to the new figures and take the new hand-off
+  constraints (row LU-4).
+* The rotator's wrap for 0x8000 + j0x8000 with both table halves at 0xFE01
+  or more, which no quarter-wave table holds, stands as in release 1.1.
+* Seven mutants survive in revision A, eight in B and seven in the grade
+  (s14). Each changes no port where the interface gives a value, which a
+  proof of the module against its mutant shows (``make proofs``). The proofs
+  cover one module each, and the step from its ports to the block's ports is
+  an argument from the RTL.
 
 Release 1.1
 -----------

@@ -15,8 +15,9 @@ wrote each design's figures to ``runs/signoff.csv``, so the record check reads
 
 The layouts are DEF sha256 5afb9b0c (A), 61d034cc (B) and b4ee5b0b (the
 grade), built by ``make gds``, ``make gds-b`` and ``make gds-b146`` with the
-release 1.2 settings at 8 threads, and built again byte for byte after the
-last settings change. The rebuilt check passed in each run, so the committed
+release 1.2 settings at 8 threads. They were built again byte for byte after
+the last change of the settings, and again after the settings were taken out
+of the stage scripts (commit 8a4cefb). The rebuilt check passed in each run, so the committed
 views equal those of these layouts. Revision B's and the grade's frozen
 checks held their ports, pins, pin order and outline to revision A's new
 layout with no change, and the project's same-layout check holds A to a
