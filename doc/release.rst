@@ -140,7 +140,9 @@ transport wires.
 Not run
 ~~~~~~~
 
-* XDRC_STATUS
+* The kit's extra DRC rules on the release 1.2 layouts ran in the background,
+  one core each (``make extra-drc``, ``make extra-drc-b``,
+  ``make extra-drc-b146``). Their results are given in run s15.
 * The density rules, on any of the three. They do not apply to this block
   as delivered: the block has no fill of its own and is filled at the chip's
   top with the rest of the die, where the kit's density rules are judged over
