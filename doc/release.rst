@@ -149,10 +149,11 @@ Not run
   the whole reticle's windows. A density check of the block alone would judge
   windows that the chip's fill will change.
 * ``signoff run --release`` on the release 1.2 layouts, and ``make signoff``
-  from a clean checkout of release 1.2.
-  Every design passed its whole sign-off, and the own checks passed after
-  each, but the release bars and a clean rebuild of all three with their
-  views wait for the next session.
+  from a clean checkout of release 1.2. Every design passed its whole
+  sign-off, and the own checks passed after each. A release run of revision
+  A was started beside the extra DRC runs and stopped for memory after 29
+  minutes, with no verdict. The release bars and a clean rebuild of all
+  three with their views are still to be run.
 * The timing models in a chip's floorplan. They were compared with each
   design's flat timing only.
 

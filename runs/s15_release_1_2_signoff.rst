@@ -85,5 +85,11 @@ the earlier bench. The new bench's bench, coverage and mutant checks passed
 for B and the grade in s14 (the grade's mutants at 93.3%), and the whole
 sign-off was not run again with it.
 
+The landing check (``.ci/run`` with an empty home folder, on a clean clone
+of commit 3cf727e, which holds these layouts) passed in 1,261 s: revision A's
+part in 1,003 s, B's in 1,174 s and the grade's in 1,261 s, side by side.
+
 Not run in these runs: the kit's extra DRC rules and the density rules
-(release notes).
+(release notes). A ``--release`` run of revision A, started later beside the
+extra DRC runs with 4 cores, was stopped after 29 minutes when free memory
+fell under 3 GB. It had passed 22 checks and reached no verdict.
