@@ -140,9 +140,12 @@ transport wires.
 Not run
 ~~~~~~~
 
-* The kit's extra DRC rules on the release 1.2 layouts ran in the background,
-  one core each (``make extra-drc``, ``make extra-drc-b``,
-  ``make extra-drc-b146``). Their results are given in run s15.
+* The kit's extra DRC rules on the release 1.2 layouts. Runs on revision A
+  and the grade (``make extra-drc``, ``make extra-drc-b146``, one core each)
+  were still going after two hours when this record was written, and a
+  first set of three was lost when the session's shell was restarted. No
+  result of any of the three layouts is in hand, and revision B's run was not
+  started again (run s15).
 * The density rules, on any of the three. They do not apply to this block
   as delivered: the block has no fill of its own and is filled at the chip's
   top with the rest of the die, where the kit's density rules are judged over

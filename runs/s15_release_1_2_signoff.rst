@@ -93,3 +93,9 @@ Not run in these runs: the kit's extra DRC rules and the density rules
 (release notes). A ``--release`` run of revision A, started later beside the
 extra DRC runs with 4 cores, was stopped after 29 minutes when free memory
 fell under 3 GB. It had passed 22 checks and reached no verdict.
+
+The kit's extra DRC rules were started on all three layouts, one core each.
+That first set was lost at 2 hours in, when the session's shell was restarted,
+revision A's run near its end. Runs on A and on the grade were started again
+and had not finished after 2 hours. Revision B's was not started again. No
+extra-rule result of release 1.2 is recorded.
