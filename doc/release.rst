@@ -3,8 +3,8 @@ Penola-DSC releases
 
 Penola-DSC is delivered in revisions A and B and, since release 1.1, the
 speed grade B146 of revision B. All three share one outline, one set of pins,
-one macro placement and one power grid. Release 1.2 is in progress: its
-layouts are signed off, and its release runs are not yet made.
+one macro placement and one power grid. Release 1.2 is the current
+release.
 
 Release 1.2
 -----------
@@ -38,6 +38,34 @@ together with its whole sign-off and renewed views (s15):
    * - Speed grade B146
      - ``SIGNOFF PASS penola_dsc_b146: 31 passed``
      - all pass
+
+The release runs (``signoff run CONFIG --release -j 6`` in the working
+checkout of commit aad8e0f, run s16) passed the release bars, with the lock
+check applied, and ``make -j2 signoff HANDOFF_JOBS=4`` on a clean clone of the
+same commit (run s17) rebuilt the three layouts byte for byte, built the
+hand-off views of all three and signed each off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Release run (s16)
+     - ``make signoff``, clean checkout (s17)
+   * - Revision A
+     - ``SIGNOFF PASS penola_dsc: 31 passed``
+     - ``SIGNOFF PASS penola_dsc: 30 passed``, own checks pass
+   * - Revision B
+     - ``SIGNOFF PASS penola_dsc_b: 32 passed``
+     - ``SIGNOFF PASS penola_dsc_b: 31 passed``, own checks pass
+   * - Speed grade B146
+     - ``SIGNOFF PASS penola_dsc_b146: 32 passed``
+     - ``SIGNOFF PASS penola_dsc_b146: 31 passed``, own checks pass
+
+Each run's record check passed against ``runs/signoff.csv``, so the figures
+below are the same in s15, s16 and s17. The lock check reads "not
+applicable" in the clean clone, which holds no copy of the locked files
+beside it; it passed in the release runs. Release 1.2 is the design at commit
+aad8e0f, and the commits after it change only records and documents.
 
 Release 1.1 against release 1.2, from sign-off (s12, and ``--only slack`` on
 the rebuilt release 1.1 layouts for its shift-mode hold, and s15), the
@@ -140,23 +168,19 @@ transport wires.
 Not run
 ~~~~~~~
 
-* The kit's extra DRC rules on the release 1.2 layouts. Runs on revision A
-  and the grade (``make extra-drc``, ``make extra-drc-b146``, one core each)
-  were still going after two hours when this record was written, and a
-  first set of three was lost when the session's shell was restarted. No
-  result of any of the three layouts is in hand, and revision B's run was not
-  started again (run s15).
+* The kit's extra DRC rules on the speed grade's release 1.2 layout. They
+  ran on revisions A and B (the configurations of ``make extra-drc`` and
+  ``make extra-drc-b``, one core each, run s18): 862 rules, 0 markers, in
+  16,535 s and 17,413 s. The grade's run was not started: beside the release runs and
+  the clean ``make signoff`` the machine had memory for two such runs, and a
+  third takes about five hours. The grade has B's outline, macros, grid and
+  pins, and its own cells and wiring, so A's and B's results do not stand
+  for it.
 * The density rules, on any of the three. They do not apply to this block
   as delivered: the block has no fill of its own and is filled at the chip's
   top with the rest of the die, where the kit's density rules are judged over
   the whole reticle's windows. A density check of the block alone would judge
   windows that the chip's fill will change.
-* ``signoff run --release`` on the release 1.2 layouts, and ``make signoff``
-  from a clean checkout of release 1.2. Every design passed its whole
-  sign-off, and the own checks passed after each. A release run of revision
-  A was started beside the extra DRC runs and stopped for memory after 29
-  minutes, with no verdict. The release bars and a clean rebuild of all
-  three with their views are still to be run.
 * The timing models in a chip's floorplan. They were compared with each
   design's flat timing only.
 
@@ -180,6 +204,9 @@ Known weaknesses
   proof of the module against its mutant shows (``make proofs``). The proofs
   cover one module each, and the step from its ports to the block's ports is
   an argument from the RTL.
+* ``make -n signoff`` is not a dry run: its recipe calls the sign-off command
+  in the same shell line as ``$(MAKE)``, which make runs even under ``-n``,
+  so it starts a real sign-off.
 
 Release 1.1
 -----------

@@ -550,6 +550,72 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.293
      - 63.84%
+   * - s16 release sign-off of revision A, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.233
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2.040
+     - 59.69%
+   * - s16 release sign-off of revision B, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.202
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2.255
+     - 63.21%
+   * - s16 release sign-off of the grade, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - release sign-off, PASS
+     - +0.331
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.293
+     - 63.84%
+   * - s17 make signoff from a clean checkout, revision A, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.233
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2.040
+     - 59.69%
+   * - s17 make signoff from a clean checkout, revision B, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.202
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 2.255
+     - 63.21%
+   * - s17 make signoff from a clean checkout, the grade, release 1.2
+     - aad8e0f (same layout)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.331
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 2.293
+     - 63.84%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -582,3 +648,4 @@ Records:
 - ``s14_mutants.rst``: the surviving mutants of A, B and the grade, answered by proofs (``make proofs``) and a saturation check
 - ``r13_layout_update.rst``: layout update 1.2, its first layouts, the extraction and cell library against sign-off, and the margins set again
 - ``s15_release_1_2_signoff.rst``: whole sign-off of the release 1.2 layouts of all three designs
+- ``s16_release_1_2.rst``: release runs of all three (s16), ``make signoff`` of all three from a clean checkout (s17), and the kit's extra DRC rules on A and B (s18), release 1.2

@@ -30,9 +30,13 @@ balanced reset release tree in every design. Each passed its whole sign-off
 with its renewed views (s15): `SIGNOFF PASS penola_dsc: 30 passed`,
 `SIGNOFF PASS penola_dsc_b: 31 passed` and
 `SIGNOFF PASS penola_dsc_b146: 31 passed`, and every own check passed after
-each. Nothing stands in the pending list. Release 1.2 is not made yet: the
-release runs (`--release`) and a `make signoff` from a clean checkout of the
-release 1.2 layouts have not been run (`doc/release.rst`).
+each. Release 1.2 (commit aad8e0f) is made: each design passed its release
+run (s16: `SIGNOFF PASS penola_dsc: 31 passed`, `penola_dsc_b: 32 passed`,
+`penola_dsc_b146: 32 passed`), and `make signoff` from a clean checkout
+rebuilt the three layouts byte for byte, built their views and gave
+`SIGNOFF PASS` for all three, with every own check passing (s17). The kit's
+extra DRC rules passed on A's and B's release 1.2 layouts with 0 markers
+(s18), and were not run on the grade's. Nothing stands in the pending list.
 
 Release 1.1 (commit 4a2dc2a) is the previous release, with the same RTL and
 outline, and its layouts rebuild from that commit (DEF c56d05cd, 2ba8dee4,
@@ -63,7 +67,7 @@ still rebuilds from its own files.
 | Static IR drop 3% per rail | 0.128%, fed at the chip's TopMetal2 crossings, s15 | 0.161%, s15 | 0.187%, s15 |
 | Utilization 60% with revision A, at most 65% with revision B | 59.69%, s15 and own check | 63.21%, s15 and own check | 63.84%, s15 and own check |
 | About 106,000 cells | 104,437 synthesized, s15 | 110,112 synthesized, s15 | 111,658 synthesized, s15 |
-| DRC and LVS clean | 0 markers, LVS clean, s15 | 0 markers, LVS clean, s15 | 0 markers, LVS clean, s15 |
+| DRC and LVS clean | 0 markers, LVS clean, s15; extra rules 0 markers, s18 | 0 markers, LVS clean, s15; extra rules 0 markers, s18 | 0 markers, LVS clean, s15; extra rules not run |
 | Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s15 | 0 changes in ports, pins, pin order, outline against A (s15); macros and supply shapes equal (own check) | the same as B (s15) |
 | Clock insertion for the top (not a target) | clk 1.815 ns slow, 0.780 ns fast, s15 | 1.882 ns slow, 0.826 ns fast, s15 | 1.709 ns slow, 0.751 ns fast, s15 |
 
@@ -95,8 +99,8 @@ Other targets: `make bench` and `make bench-4state` (testbench),
 to `make gds` (one per stage), the same for revision B with a `-b` suffix
 (`make gds-b`, `make bench-b`) and for the grade with `-b146`, `make handoff`, `make handoff-b` and `make handoff-b146` (the
 views for the chip's top, see `doc/integration.rst`), `make views` to renew
-the committed views, `make retime` (a routed database under other constraints), `make extra-drc`
-and `make extra-drc-b` (the kit's extra DRC rules, hours on one core), and
+the committed views, `make retime` (a routed database under other constraints), `make extra-drc`,
+`make extra-drc-b` and `make extra-drc-b146` (the kit's extra DRC rules, hours on one core), and
 `make signoff` (the whole sign-off of the three and the own checks),
 `make proofs` (proofs that the surviving mutants change no port where the
 interface gives a value, run s14) and `make path-figures` (clock-to-output at
