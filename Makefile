@@ -71,19 +71,20 @@ power-sources: gds
 # The hand-off steps of a revision are separate sessions of the timer, a few GB each, so they run
 # side by side.
 HANDOFF_JOBS ?= 4
+SIGNOFF_CHECKS_A = proofs-a flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift \
+	check-xprop check-negative check-reset-tree
+SIGNOFF_CHECKS_B = proofs-b flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b \
+	check-xprop-b check-reset-tree-b
+SIGNOFF_CHECKS_B146 = proofs-b146 flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
+	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146
+# The sequence of sign-off runs and own checks is a script of its own, so that 'make -n signoff'
+# prints it and starts nothing (make runs every recipe line that names $(MAKE), even under -n).
 signoff: gds gds-b gds-b146 power-sources
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-b146
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory -k proofs-a flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift check-xprop check-negative check-reset-tree || status=1; \
-	signoff run $(REVB_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b || status=1; \
-	$(MAKE) --no-print-directory -k proofs-b flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b check-reset-tree-b || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_J) --out build/signoff_full_b146 || status=1; \
-	$(MAKE) --no-print-directory -k proofs-b146 flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
-		check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 || status=1; \
-	exit $$status
+	SIGNOFF_MAKE=make sh signoff/full_signoff.sh "$(SIGNOFF_J)" $(SIGNOFF_CONFIG) "$(SIGNOFF_CHECKS_A)" \
+		$(REVB_CONFIG) "$(SIGNOFF_CHECKS_B)" $(GRADE_CONFIG) "$(SIGNOFF_CHECKS_B146)"
 
 # Small layout picture for the README, from the flow's picture of the routed design
 doc/layout.png: $(FLOW_BUILD)/layout.png

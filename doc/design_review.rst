@@ -403,3 +403,65 @@ are in ``runs/`` and in the release notes of release 1.2.
      - minor
      - A's room is stated and its cell area is recorded at every stage.
      - cell area per stage in ``runs/``, and the utilization check
+
+Library update 1.3
+------------------
+
+The plan's section on library update 1.3 (all three designs implemented and
+signed off on the kit's cell library, revision 0.1.4, at every corner) was
+reviewed before its layout work against the requirements, the plan and the
+release 1.2 records. Rows CL-1 to CL-3 come from that review, and the plan was
+changed as the fix column states. The runs named in the last column are in
+``runs/`` and in the release notes of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CL-1
+     - With revision 0.1.4 the timer loads the launch side of a clock path
+       with each pin's least capacitance and the capture side with its
+       greatest wherever the two have parted. On a nine-level test tree hold
+       lost 7 ps where they part two levels above the flops, 14 ps at five
+       levels and 23 to 40 ps at the root at the fast corner, and twice that
+       at the slow corner. A's worst hold endpoint of release 1.2 (lane 3's
+       ``A_DIN[26]``, +0.010 ns fast) and B's (+0.018 ns) lie inside that
+       range, and the flow read A's 0.11 ns above sign-off because it read
+       one net's resistance at 4.7 times sign-off's, so the routed hold
+       margin of 0.03 ns never repaired it.
+     - serious
+     - Hold margins are set only after hold has been measured at both
+       corners on revision 0.1.4. Endpoints that the flow's extraction
+       misreads are repaired after routing by a scripted round on sign-off's
+       own parasitics of each corner, or their nets are routed again.
+     - sign-off hold at both corners and both modes on the release 1.2
+       layouts timed on revision 0.1.4 (r14), then on each new layout; the
+       routed round's figures before and after (r14)
+   * - CL-2
+     - The plan said that the two revisions' delay and power tables match.
+       Delay tables differ by under 1%, the reset flops' constraint tables
+       by up to 2.7 ps, and 199 internal power tables at the slow corner
+       (37 by more than 5%, the largest 29%, on ``sg13g2_sdfrbp_1`` from
+       ``RESET_B`` to ``Q``). A cause put on capacitance alone could be
+       wrong, and power and static drop move with the library.
+     - minor
+     - The differences are stated, and power and static drop are compared
+       before and after.
+     - the cell-by-cell comparison of one setup and one hold path on both
+       revisions (r14); power and static drop, release 1.2 against 1.3, in
+       the release notes
+   * - CL-3
+     - With revision 0.1.4 the early and late arrival at one clock pin part
+       (test tree: 1.730 and 1.805 ns at the slow corner, where 0.1.3 gave
+       1.771 ns for both) while their mean moves 2 to 3 ps, so a comparison
+       of mean insertion reports "within 0.02 ns" while each side moves
+       about twice that.
+     - minor
+     - Early and late insertion at each corner are given against release
+       1.2's, and LU-4's 0.02 ns is judged on each.
+     - the insertion table in the integration notes

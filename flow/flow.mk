@@ -23,6 +23,19 @@ FLOW_LIB = flow/lib/common.tcl $(PNR_COMMANDS) flow/$(DESIGN)/setup.tcl $(VARIAN
 export FLOW_VARIANT
 LOGS = $(FLOW_BUILD)/logs
 
+# Cell library of place and route, the hand-off and the own timing checks: "platform", the
+# platform's copy of the SG13G2 cells (revision 0.1.3), which release 1.2 took, or "kit", the kit's
+# revision 0.1.4 (library update 1.3). A design's make line sets it; "kit" joins every stage's
+# checksums, so switching redoes the stages, and "platform" leaves them as release 1.2 had them.
+# Each design's own setting, found from its build folder as the hand-off finds its revision; a
+# CELL_LIBRARY on make's command line overrides all three.
+CELL_LIBRARY_A = platform
+CELL_LIBRARY_B = platform
+CELL_LIBRARY_B146 = platform
+CELL_LIBRARY = $(if $(filter %_b,$(FLOW_BUILD)),$(CELL_LIBRARY_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(CELL_LIBRARY_B146),$(CELL_LIBRARY_A)))
+export CELL_LIBRARY
+CELL_LIBRARY_SUM = $(if $(filter kit,$(CELL_LIBRARY)),echo "cell library: kit (revision 0.1.4)";,$(if $(filter platform,$(CELL_LIBRARY)),,echo "CELL_LIBRARY=$(CELL_LIBRARY) is neither kit nor platform" >&2; exit 1;))
+
 # Slow-corner views that give the cell areas by unit
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UNIT_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -37,15 +50,16 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 finish gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/layout.png
 
-# Checksums of a stage's inputs, rewritten only when they differ
+# Checksums of a stage's inputs, rewritten only when they differ. Synthesis reads the kit's slow
+# corner under either cell library setting, so its own (second argument) leaves the setting out.
 define checksums
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(sort $(1)); $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(sort $(1)); $(TOOL_VERSIONS); $(if $(2),,$(CELL_LIBRARY_SUM)) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 $(FLOW_BUILD)/1_synth.sum: FORCE
-	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/lib/cell_counts.py)
+	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/lib/cell_counts.py,any library)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }

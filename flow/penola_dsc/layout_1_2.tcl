@@ -8,9 +8,13 @@ source flow/lib/corner_extraction.tcl
 # slow corner than the kit's, which read 0.34 ns of setup below sign-off's on revision A's first
 # layout (run r13). The SRAMs keep the kit's views, which differ from the platform's copies only in
 # the unit of one capacitance limit.
-foreach corner {slow fast} {
-    set libs [dict get $corner_libs $corner]
-    dict set corner_libs $corner [lreplace $libs 0 0 $platform/lib/[file tail [lindex $libs 0]]]
+# Library update 1.3 returns to the kit's revision 0.1.4 with CELL_LIBRARY=kit, which sign-off's
+# corner entries then name too.
+if {[cell_library] eq "platform"} {
+    foreach corner {slow fast} {
+        set libs [dict get $corner_libs $corner]
+        dict set corner_libs $corner [lreplace $libs 0 0 $platform/lib/[file tail [lindex $libs 0]]]
+    }
 }
 
 # Routed slew target
