@@ -41,13 +41,14 @@ KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UNIT_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,512x64 256x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: synth floorplan place cts grt route finish gds FORCE
+.PHONY: synth floorplan place cts grt route eco finish gds FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 finish gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/layout.png
 
 # Checksums of a stage's inputs, rewritten only when they differ. Synthesis reads the kit's slow
@@ -83,7 +84,26 @@ $(FLOW_BUILD)/5_1_grt.sum: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/5_2_route.sum: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/route.tcl)
 
-$(FLOW_BUILD)/6_final.sum: $(FLOW_BUILD)/5_2_route.odb FORCE
+# Stage 5.3 reads sign-off's parasitics of the routed layout, which sign-off extracts from a copy of
+# the design's configuration that names the routed DEF (flow/lib/eco_config.py). Release 1.2's
+# layouts (CELL_LIBRARY=platform) pass through it unchanged, without a sign-off run.
+ECO_CONFIG = $(if $(filter %_b,$(FLOW_BUILD)),signoff/$(DESIGN)_b.toml,$(if $(filter %_b146,$(FLOW_BUILD)),signoff/$(DESIGN)_b146.toml,signoff/$(DESIGN).toml))
+ECO_PARASITICS = $(FLOW_BUILD)/eco/signoff/parasitics
+ECO_JOBS ?= 4
+$(FLOW_BUILD)/5_3_eco.sum: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/signoff_eco.tcl flow/lib/eco_config.py $(ECO_CONFIG))
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sum
+	@if [ "$(CELL_LIBRARY)" = kit ]; then \
+		mkdir -p $(FLOW_BUILD)/eco && \
+		python3 flow/lib/eco_config.py $(ECO_CONFIG) $(FLOW_BUILD)/5_2_route.def > $(FLOW_BUILD)/eco/config.toml && \
+		echo "signoff run $(FLOW_BUILD)/eco/config.toml --only parasitics -j $(ECO_JOBS) --out $(FLOW_BUILD)/eco/signoff" && \
+		signoff run $(FLOW_BUILD)/eco/config.toml --only parasitics -j $(ECO_JOBS) --out $(FLOW_BUILD)/eco/signoff \
+			> $(LOGS)/5_3_eco_parasitics.log 2>&1 || { tail -30 $(LOGS)/5_3_eco_parasitics.log; exit 1; }; \
+	fi
+	ECO_PARASITICS=$(ECO_PARASITICS) $(PNR_RUN) flow/lib/signoff_eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || { tail -30 $(LOGS)/5_3_eco.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.sum: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call checksums,$< $(FLOW_LIB) flow/lib/finish.tcl flow/lib/merge_gds.py flow/lib/picture.tcl)
 
 # A stage runs its script and leaves its database last, so a failed run leaves none

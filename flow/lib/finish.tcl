@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 
 # The tree is built: clocks are propagated and port budgets count from its mean arrival.
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Saved ahead of extraction, which drops the router's patches
 write_verilog $results/6_final.v
