@@ -11,6 +11,8 @@ SYNTH_RUN = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL ?= laypnr
 # Exported, because the hand-off's OpenROAD sessions share the flow's common script
 export PNR_COMMANDS = tools/pnr_commands.tcl
+# The same for the routed hold round on sign-off's parasitics (stage 5_3_eco) alone
+export PNR_ECO_COMMANDS = tools/pnr_eco_commands.tcl
 PNR_RUN = THREADS=$(THREADS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 
 # Lines of the synthesis log worth printing: cells, area and the timing estimate (FLOW-040)
