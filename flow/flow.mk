@@ -91,7 +91,7 @@ ECO_CONFIG = $(if $(filter %_b,$(FLOW_BUILD)),signoff/$(DESIGN)_b.toml,$(if $(fi
 ECO_PARASITICS = $(FLOW_BUILD)/eco/signoff/parasitics
 ECO_JOBS ?= 4
 $(FLOW_BUILD)/5_3_eco.sum: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/signoff_eco.tcl flow/lib/eco_config.py $(ECO_CONFIG))
+	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/signoff_eco.tcl $(PNR_ECO_COMMANDS) flow/lib/eco_config.py $(ECO_CONFIG))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sum
 	@if [ "$(CELL_LIBRARY)" = kit ]; then \

@@ -9,6 +9,7 @@
 # layouts pass through. ECO_PARASITICS names the folder of sign-off's parasitics (CORNER.spef).
 
 source flow/lib/common.tcl
+source $::env(PNR_ECO_COMMANDS)
 
 # The tree is built: clocks are propagated and port budgets count from its mean arrival.
 set ::clock_tree_built 1
@@ -72,7 +73,7 @@ proc signoff_eco_round {} {
     set instances_before [llength [get_cells *]]
     global_route -start_incremental
     unset_case_analysis $::eco_test_ports
-    repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+    repair_hold_under_margin $routed_hold_margin
     set_case_analysis 0 $::eco_test_ports
     detailed_placement
     global_route -end_incremental
