@@ -969,3 +969,72 @@ transport paths, the reset tree and the repairs on the new extraction. Its
 cell area is recorded at every stage (row LU-5). Under 65%, standard cells may
 take 2.364 mm2, which leaves revision B 0.093 mm2 and the grade 0.091 mm2
 over release 1.1.
+
+Library update 1.3
+------------------
+
+Release 1.3 implements and signs off all three designs on the kit's own
+revision of the SG13G2 standard cell library, revision 0.1.4 (November
+2025), at the slow, typical and fast corners. Release 1.2 was signed off on
+the platform's copy of the library, revision 0.1.3 (June 2025), which
+sign-off reads when its configuration names no library. A chip team signs
+off on the kit's current library, and the two revisions time differently:
+0.1.4 gives each input pin a capacitance range, whose greatest value the
+timer takes for setup and slew and whose least for hold. Their tables
+differ little (see below). The RTL, constraints, outline, pins, pin order,
+macro placement and power grid are those of release 1.2.
+
+One library
+~~~~~~~~~~~
+
+Synthesis, placement, the clock tree, routing, every repair, the flow's
+final timing, the hand-off's timing models, the own timing checks and each
+design's sign-off configuration read revision 0.1.4 of the kit's Liberty at
+each corner. Sign-off gets it by the configuration's three corner entries,
+which name the kit's files. The technology and cell LEFs stay the
+platform's, whose cell LEF differs from the kit's only in its bus bit
+characters, and the SRAMs keep the kit's views. The change landed as a
+setting of each design, ``CELL_LIBRARY`` (``platform`` or ``kit``), switched
+off with the release 1.2 layouts rebuilding byte for byte, and each design
+was switched on with its sign-off pass, run record and renewed views (run
+r14).
+
+What the library changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed on revision 0.1.4, release 1.2's layouts lost 0.25 to 0.30 ns of setup
+at the slow corner (A -0.070 ns, B -0.094 ns, the grade +0.077 ns) and 12 to
+23 ps of hold at the fast corner (A -0.002 ns, B -0.005 ns), and 0.04 to
+0.09 ns at the slow corner (r14). On A's worst setup path and its worst
+hold path, all of the change comes from the capacitance ranges: timed with
+0.1.4's tables and each range collapsed to its single value, both paths
+read within 0.1 ps of 0.1.3 (row CL-2). The setup path's data stages were
+each about 5% slower under 8% more load. On the hold path the launch clock
+arrived 12 ps earlier and the capture clock 9 ps later, of which the
+reconvergence credit gave 15 ps back.
+
+Hold on sign-off's parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's extraction misreads the resistance of a few nets, so its routed
+hold repair can leave an endpoint under the 0.03 ns margin that sign-off
+reads lower (row CL-1). After routing, stage ``5_3_eco`` has sign-off
+extract the routed layout (``--only parasitics`` on a copy of the design's
+configuration that names the routed DEF) and reads those parasitics corner
+by corner. Every endpoint under 0.03 ns of hold at either corner is padded
+to the margin, only those, and the changed nets are routed again. Where no
+endpoint is under the margin, the routed database passes through unchanged.
+On release 1.2's layout of revision A timed on 0.1.4, the round found five
+endpoints under the margin, lane 3's ``A_DIN[26]`` at -0.003 ns the worst,
+and four hold buffers mended them (r14).
+
+Margins
+~~~~~~~
+
+The flow was measured against sign-off on the first layouts on revision
+0.1.4 (r14). The flow read setup 0.03 to 0.09 ns under sign-off, so area
+recovery after routing still stops at 0.1 ns. Sign-off's worst slew was
+0.02 to 0.04 ns under the routed slew target of 0.89 ns, which stays. The
+flow read hold at the fast corner up to 0.02 ns above sign-off, and the
+round on sign-off's parasitics now holds every endpoint to the 0.03 ns hold
+margin at both corners.

@@ -29,9 +29,9 @@ LOGS = $(FLOW_BUILD)/logs
 # checksums, so switching redoes the stages, and "platform" leaves them as release 1.2 had them.
 # Each design's own setting, found from its build folder as the hand-off finds its revision; a
 # CELL_LIBRARY on make's command line overrides all three.
-CELL_LIBRARY_A = platform
-CELL_LIBRARY_B = platform
-CELL_LIBRARY_B146 = platform
+CELL_LIBRARY_A = kit
+CELL_LIBRARY_B = kit
+CELL_LIBRARY_B146 = kit
 CELL_LIBRARY = $(if $(filter %_b,$(FLOW_BUILD)),$(CELL_LIBRARY_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(CELL_LIBRARY_B146),$(CELL_LIBRARY_A)))
 export CELL_LIBRARY
 CELL_LIBRARY_SUM = $(if $(filter kit,$(CELL_LIBRARY)),echo "cell library: kit (revision 0.1.4)";,$(if $(filter platform,$(CELL_LIBRARY)),,echo "CELL_LIBRARY=$(CELL_LIBRARY) is neither kit nor platform" >&2; exit 1;))

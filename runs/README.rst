@@ -616,6 +616,105 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.293
      - 63.84%
+   * - r14 revision A, release 1.2's layout timed on the kit's library
+     - 6564fb5 (release 1.2 layout)
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``
+     - -0.070
+     - -0.210
+     - -0.002
+     - 0
+     - 0
+     - 2.040
+     - 59.69%
+   * - r14 revision B, release 1.2's layout timed on the kit's library
+     - 6564fb5 (release 1.2 layout)
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``
+     - -0.094
+     - -0.094
+     - -0.005
+     - 0
+     - 0
+     - 2.255
+     - 63.21%
+   * - r14 grade, release 1.2's layout timed on the kit's library
+     - 6564fb5 (release 1.2 layout)
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``
+     - +0.077
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 2.293
+     - 63.84%
+   * - r14 revision A, first layout on the kit's library
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.149
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 2.042
+     - 59.71%
+   * - r14 revision B, first layout on the kit's library
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.324
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 2.275
+     - 63.54%
+   * - r14 grade, first layout on the kit's library
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.238
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.291
+     - 63.80%
+   * - r14 revision A, first layout, sign-off timing
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``, pass
+     - +0.232
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2.042
+     - 59.71%
+   * - r14 revision B, first layout, sign-off timing
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``, pass
+     - +0.352
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 2.275
+     - 63.54%
+   * - r14 grade, first layout, sign-off timing
+     - 6564fb5, ``CELL_LIBRARY=kit``
+     - 5,233.9 x 1,164.2
+     - sign-off ``--only timing``, pass
+     - +0.325
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 2.291
+     - 63.80%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -649,3 +748,4 @@ Records:
 - ``r13_layout_update.rst``: layout update 1.2, its first layouts, the extraction and cell library against sign-off, and the margins set again
 - ``s15_release_1_2_signoff.rst``: whole sign-off of the release 1.2 layouts of all three designs
 - ``s16_release_1_2.rst``: release runs of all three (s16), ``make signoff`` of all three from a clean checkout (s17), and the kit's extra DRC rules on A and B (s18), release 1.2
+- ``r14_library_update.rst``: library update 1.3, release 1.2's layouts timed on the kit's cell library, one path on both revisions, the first layouts on 0.1.4, the flow against sign-off, and the hold round on sign-off's parasitics

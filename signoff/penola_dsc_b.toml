@@ -9,6 +9,24 @@ synth = "build/penola_dsc_b/1_synth.v"
 def = "build/penola_dsc_b/6_final.def"
 gds = "build/penola_dsc_b/6_final.gds"
 
+# Cell library: the kit's revision 0.1.4 at every corner (library update 1.3), which place and route,
+# the hand-off and the own timing checks read too (CELL_LIBRARY=kit). Without these entries sign-off
+# reads the platform's copy, revision 0.1.3. The SRAMs keep the kit's views.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/penola_dsc.func.sdc"]
