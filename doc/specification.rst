@@ -994,10 +994,12 @@ each corner. Sign-off gets it by the configuration's three corner entries,
 which name the kit's files. The technology and cell LEFs stay the
 platform's, whose cell LEF differs from the kit's only in its bus bit
 characters, and the SRAMs keep the kit's views. The change landed as a
-setting of each design, ``CELL_LIBRARY`` (``platform`` or ``kit``), switched
-off with the release 1.2 layouts rebuilding byte for byte, and each design
-was switched on with its sign-off pass, run record and renewed views (run
-r14).
+setting of each design (``platform`` or ``kit``), switched off with the
+release 1.2 layouts rebuilding byte for byte, and each design was switched
+on with its sign-off figures, run record and renewed views (run r14). With
+all three switched, the setting was taken out, and the three layouts rebuilt
+byte for byte without it. Release 1.2's layouts rebuild from its release
+commit.
 
 What the library changes
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,18 +23,6 @@ FLOW_LIB = flow/lib/common.tcl $(PNR_COMMANDS) flow/$(DESIGN)/setup.tcl $(VARIAN
 export FLOW_VARIANT
 LOGS = $(FLOW_BUILD)/logs
 
-# Cell library of place and route, the hand-off and the own timing checks: "platform", the
-# platform's copy of the SG13G2 cells (revision 0.1.3), which release 1.2 took, or "kit", the kit's
-# revision 0.1.4 (library update 1.3). A design's make line sets it; "kit" joins every stage's
-# checksums, so switching redoes the stages, and "platform" leaves them as release 1.2 had them.
-# Each design's own setting, found from its build folder as the hand-off finds its revision; a
-# CELL_LIBRARY on make's command line overrides all three.
-CELL_LIBRARY_A = kit
-CELL_LIBRARY_B = kit
-CELL_LIBRARY_B146 = kit
-CELL_LIBRARY = $(if $(filter %_b,$(FLOW_BUILD)),$(CELL_LIBRARY_B),$(if $(filter %_b146,$(FLOW_BUILD)),$(CELL_LIBRARY_B146),$(CELL_LIBRARY_A)))
-export CELL_LIBRARY
-CELL_LIBRARY_SUM = $(if $(filter kit,$(CELL_LIBRARY)),echo "cell library: kit (revision 0.1.4)";,$(if $(filter platform,$(CELL_LIBRARY)),,echo "CELL_LIBRARY=$(CELL_LIBRARY) is neither kit nor platform" >&2; exit 1;))
 
 # Slow-corner views that give the cell areas by unit
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -51,16 +39,15 @@ route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 finish gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/layout.png
 
-# Checksums of a stage's inputs, rewritten only when they differ. Synthesis reads the kit's slow
-# corner under either cell library setting, so its own (second argument) leaves the setting out.
+# Checksums of a stage's inputs, rewritten only when they differ
 define checksums
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(sort $(1)); $(TOOL_VERSIONS); $(if $(2),,$(CELL_LIBRARY_SUM)) } > $@.new
+	@{ sha256sum $(sort $(1)); $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 $(FLOW_BUILD)/1_synth.sum: FORCE
-	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/lib/cell_counts.py,any library)
+	$(call checksums,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/lib/cell_counts.py)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
@@ -85,8 +72,7 @@ $(FLOW_BUILD)/5_2_route.sum: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/route.tcl)
 
 # Stage 5.3 reads sign-off's parasitics of the routed layout, which sign-off extracts from a copy of
-# the design's configuration that names the routed DEF (flow/lib/eco_config.py). Release 1.2's
-# layouts (CELL_LIBRARY=platform) pass through it unchanged, without a sign-off run.
+# the design's configuration that names the routed DEF (flow/lib/eco_config.py).
 ECO_CONFIG = $(if $(filter %_b,$(FLOW_BUILD)),signoff/$(DESIGN)_b.toml,$(if $(filter %_b146,$(FLOW_BUILD)),signoff/$(DESIGN)_b146.toml,signoff/$(DESIGN).toml))
 ECO_PARASITICS = $(FLOW_BUILD)/eco/signoff/parasitics
 ECO_JOBS ?= 4
@@ -94,13 +80,10 @@ $(FLOW_BUILD)/5_3_eco.sum: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call checksums,$< $(SDC_FILES) $(FLOW_LIB) flow/lib/signoff_eco.tcl $(PNR_ECO_COMMANDS) flow/lib/eco_config.py $(ECO_CONFIG))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sum
-	@if [ "$(CELL_LIBRARY)" = kit ]; then \
-		mkdir -p $(FLOW_BUILD)/eco && \
-		python3 flow/lib/eco_config.py $(ECO_CONFIG) $(FLOW_BUILD)/5_2_route.def > $(FLOW_BUILD)/eco/config.toml && \
-		echo "signoff run $(FLOW_BUILD)/eco/config.toml --only parasitics -j $(ECO_JOBS) --out $(FLOW_BUILD)/eco/signoff" && \
-		signoff run $(FLOW_BUILD)/eco/config.toml --only parasitics -j $(ECO_JOBS) --out $(FLOW_BUILD)/eco/signoff \
-			> $(LOGS)/5_3_eco_parasitics.log 2>&1 || { tail -30 $(LOGS)/5_3_eco_parasitics.log; exit 1; }; \
-	fi
+	@mkdir -p $(FLOW_BUILD)/eco
+	python3 flow/lib/eco_config.py $(ECO_CONFIG) $(FLOW_BUILD)/5_2_route.def > $(FLOW_BUILD)/eco/config.toml
+	signoff run $(FLOW_BUILD)/eco/config.toml --only parasitics -j $(ECO_JOBS) --out $(FLOW_BUILD)/eco/signoff \
+		> $(LOGS)/5_3_eco_parasitics.log 2>&1 || { tail -30 $(LOGS)/5_3_eco_parasitics.log; exit 1; }
 	ECO_PARASITICS=$(ECO_PARASITICS) $(PNR_RUN) flow/lib/signoff_eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || { tail -30 $(LOGS)/5_3_eco.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.sum: $(FLOW_BUILD)/5_3_eco.odb FORCE

@@ -487,3 +487,9 @@ were built from the switched layouts, read back with the same slack at all
 964 ports in both modes at all three corners, and renewed the committed
 views (``make views``, ``views-b``, ``views-b146``). The whole sign-off of
 each design on these files is the release run s19.
+
+With all three designs switched, the setting was taken out: the flow, the
+hand-off and the own checks read revision 0.1.4 alone, and stage
+``5_3_eco`` always runs. The three layouts rebuilt byte for byte without it
+(DEF 68d0ab61, 3bbf71ea and d66a5fdb; GDS 4e105d65, f74b9e18 and f70cb2fd),
+and stage ``5_3_eco`` again found no endpoint under the margin.

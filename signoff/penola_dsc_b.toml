@@ -10,8 +10,8 @@ def = "build/penola_dsc_b/6_final.def"
 gds = "build/penola_dsc_b/6_final.gds"
 
 # Cell library: the kit's revision 0.1.4 at every corner (library update 1.3), which place and route,
-# the hand-off and the own timing checks read too (CELL_LIBRARY=kit). Without these entries sign-off
-# reads the platform's copy, revision 0.1.3. The SRAMs keep the kit's views.
+# the hand-off and the own timing checks read too. Without these entries sign-off reads the
+# platform's copy, revision 0.1.3. The SRAMs keep the kit's views.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

@@ -4,15 +4,10 @@ set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 
 # Liberty as sign-off reads it
-# The platform's copy of the cell library, and the kit's SRAM views, because the platform's copy of
-# the 512x64 gives a capacitance limit in farads. The SRAMs' fast corner is at -55 C, not -40 C.
-# With CELL_LIBRARY=kit, the kit's cell library (revision 0.1.4), which sign-off's corner entries
-# then name.
-if {[cell_library] eq "kit"} {
-    set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
-} else {
-    set liberty_files [list $platform/lib/sg13g2_stdcell_$corner.lib]
-}
+# The kit's cell library (revision 0.1.4), which sign-off's corner entries name, and the kit's SRAM
+# views, because the platform's copy of the 512x64 gives a capacitance limit in farads. The SRAMs'
+# fast corner is at -55 C, not -40 C.
+set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
 foreach master $macro_masters {
     lappend liberty_files $kit/sg13g2_sram/lib/${master}_[string map {m40C m55C} $corner].lib
 }

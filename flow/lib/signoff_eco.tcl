@@ -5,8 +5,7 @@
 # that sign-off then reads lower. This round reads the parasitics that sign-off extracted from the
 # routed layout, corner by corner, and repairs hold wherever an endpoint is under the routed hold
 # margin at either corner, and only there. Where none is, the routed database passes through
-# unchanged. Only layouts on the kit's cell library (CELL_LIBRARY=kit) take the round; release 1.2's
-# layouts pass through. ECO_PARASITICS names the folder of sign-off's parasitics (CORNER.spef).
+# unchanged. ECO_PARASITICS names the folder of sign-off's parasitics (CORNER.spef).
 
 source flow/lib/common.tcl
 source $::env(PNR_ECO_COMMANDS)
@@ -94,11 +93,7 @@ proc signoff_eco_round {} {
     eco_figures "after, on the flow's extraction of each corner"
 }
 
-if {[cell_library] eq "kit"} {
-    signoff_eco_round
-} else {
-    eco_note "Stage 5_3_eco: not run, because release 1.2's layouts (the platform's cell library) take no round"
-}
+signoff_eco_round
 close $::eco_out
 file rename -force $reports/5_3_eco.rpt.part $reports/5_3_eco.rpt
 save_stage 5_3_eco

@@ -3,30 +3,21 @@
 
 source flow/lib/corner_extraction.tcl
 
-# Cell timing as sign-off reads it
-# Sign-off reads the platform's copy of the cell library, whose revision is about 5% faster at the
-# slow corner than the kit's, which read 0.34 ns of setup below sign-off's on revision A's first
-# layout (run r13). The SRAMs keep the kit's views, which differ from the platform's copies only in
-# the unit of one capacitance limit.
-# Library update 1.3 returns to the kit's revision 0.1.4 with CELL_LIBRARY=kit, which sign-off's
-# corner entries then name too.
-if {[cell_library] eq "platform"} {
-    foreach corner {slow fast} {
-        set libs [dict get $corner_libs $corner]
-        dict set corner_libs $corner [lreplace $libs 0 0 $platform/lib/[file tail [lindex $libs 0]]]
-    }
-}
-
 # Routed slew target
 # Sign-off's scale is now in the extraction, so the 1.12 that the target held is gone from it. The
-# old target stays as a margin for the spread of resistance net by net, and sign-off read the worst
-# slew 0.04 to 0.05 ns under it (run r13).
+# old target stays as a margin for the spread of resistance net by net. Sign-off read the worst
+# slew 0.04 to 0.05 ns under it on the platform's cells (run r13), and 0.02 to 0.04 ns under it on
+# the kit's revision 0.1.4 (run r14).
 set routed_max_transition [expr {1.0 / 1.12}]
+# Hold margin at both corners after routing. Stage 5_3_eco holds every endpoint to it on sign-off's
+# own parasitics too, because the flow read hold at the fast corner up to 0.02 ns above sign-off on
+# revision 0.1.4 (run r14).
 set routed_hold_margin 0.03
 
 # Area given back by the last routed setup repair, where setup is well over its target, down to
-# 0.1 ns, twice the gap that the flow's timing may keep from sign-off's. Revision A's cells have
-# about 0.016 mm2 of room under the outline's 60%.
+# 0.1 ns. The flow read setup 0.03 to 0.09 ns under sign-off on revision 0.1.4 (run r14), so the
+# recovered layouts keep more than 0.1 ns at sign-off. Revision A's cells have about 0.017 mm2 of
+# room under the outline's 60% (2.042 mm2 of 2.059 mm2).
 set routed_recovery {-recover -setup_margin 0.1}
 
 # The core reset's release as a balanced tree, as in the speed grade. With the transport

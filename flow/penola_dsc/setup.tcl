@@ -21,21 +21,9 @@ foreach master $macro_masters {
     lappend cell_lefs $lef
 }
 
-# Cell library: "platform" (revision 0.1.3, release 1.2) or "kit" (revision 0.1.4), from the
-# design's make line
-proc cell_library {} {
-    set library platform
-    if {[info exists ::env(CELL_LIBRARY)] && $::env(CELL_LIBRARY) ne ""} {
-        set library $::env(CELL_LIBRARY)
-    }
-    if {$library ni {platform kit}} {
-        error "CELL_LIBRARY is '$library', neither platform nor kit"
-    }
-    return $library
-}
-
 # Timing views by corner
-# Setup is repaired at the slow corner and hold at both.
+# The kit's cell library, revision 0.1.4, which sign-off's corner entries name too (library update
+# 1.3), and the kit's SRAM views. Setup is repaired at the slow corner and hold at both.
 set corner_libs [dict create]
 dict set corner_libs slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 dict set corner_libs fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
