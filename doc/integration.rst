@@ -822,3 +822,120 @@ The views have not been placed in a chip floorplan with routing to the
 pins, the chip has not been timed flat against the models, and the GDS has
 not been compared with the LEF. The release runs leave out the kit's extra
 DRC rules, as a release does above 10,000 cells, and the density rules.
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off on the kit's own revision of the SG13G2 standard
+cell library, revision 0.1.4, at every corner, where release 1.2 was signed
+off on the platform's copy, revision 0.1.3 (*Penola-DSC specification,
+Library update 1.3*). The outline, pins, pin order, macro placement, power
+grid, RTL and constraints are those of release 1.2, and all three designs
+are laid out again. The chip's top must time the block on revision 0.1.4
+too: its Liberty gives each input pin a capacitance range, whose greatest
+value the timer takes for setup and slew and whose least for hold, and the
+timing models of release 1.3 were written with it. The top takes the new
+LEF, Liberty, SDC and SPEF from ``make handoff``, ``make handoff-b`` and
+``make handoff-b146`` (committed LEF and Liberty in ``views/``).
+
+Figures of the hand-offs of the release 1.3 layouts (``make handoff``,
+``make handoff-compare`` and ``make path-figures`` on each design's final
+files), of sign-off on the same files (run r14) and of release 1.2's
+(release notes, release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+     - Speed grade B146
+   * - Cell library, release 1.2 and 1.3
+     - 0.1.3, 0.1.4
+     - 0.1.3, 0.1.4
+     - 0.1.3, 0.1.4
+   * - Clock-to-output at ``rotated_*``, slow corner, 1.2 and 1.3 (ns)
+     - 2.55 to 3.25; 2.48 to 3.15
+     - 2.64 to 3.34; 2.54 to 3.09
+     - 2.37 to 3.09; 2.51 to 3.45
+   * - Clock-to-output at ``rotated_*``, fast corner, 1.2 and 1.3 (ns)
+     - 0.98 to 1.14; 0.93 to 1.10
+     - 1.02 to 1.21; 0.95 to 1.08
+     - 0.91 to 1.09; 0.95 to 1.20
+   * - Slack of the ``rotated_*`` output budget, slow corner setup and fast
+       corner hold, 1.2 and 1.3 (ns)
+     - +2.320, +0.192; +2.370, +0.177
+     - +2.297, +0.183; +2.459, +0.193
+     - +1.386, +0.147; +1.148, +0.173
+   * - Power on the bench's workload, 1.2 and 1.3 (mW)
+     - 167.9; 168.3
+     - 162.7; 162.9
+     - 188.1; 186.9
+   * - Static drop, VDD and VSS, 1.2 and 1.3
+     - 0.118%, 0.128%; 0.171%, 0.107%
+     - 0.161%, 0.124%; 0.142%, 0.122%
+     - 0.187%, 0.140%; 0.206%, 0.177%
+   * - Timing models against the block, over both checks and all three
+       corners, 1.3
+     - within 0.048 ns, at most 0.028 ns optimistic
+     - within 0.023 ns, at most 0.015 ns optimistic
+     - within 0.046 ns, at most 0.011 ns optimistic
+
+Power moves by under 1% and the static drop stays under 0.21% of the 3%
+allowed, although 199 of the library's internal power tables at the slow
+corner differ between the revisions (row CL-2 of *Penola-DSC plan review*):
+the workload is timed at the typical corner, and the layouts differ too, so
+the change is not the tables' alone.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The early and late arrival of each clock at the register nearest its mean
+arrival, release 1.2 against release 1.3, in the functional mode
+(``flow/lib/handoff_insertion.py`` on the two hand-offs' arrival files). The
+two sides include the 5% early and late derates, and with revision 0.1.4
+they also part by the capacitance ranges (row CL-3), so each side is judged
+against the 0.02 ns that the top can absorb (row LU-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - A early / late, 1.2 → 1.3 (ns)
+     - B early / late, 1.2 → 1.3 (ns)
+     - Grade early / late, 1.2 → 1.3 (ns)
+   * - ``clk``, slow
+     - 1.724 / 1.906 → 1.632 / 1.854
+     - 1.788 / 1.976 → 1.659 / 1.888
+     - 1.624 / 1.795 → 1.690 / 1.911
+   * - ``clk``, typical
+     - 1.098 / 1.214 → 1.038 / 1.180
+     - 1.149 / 1.270 → 1.050 / 1.205
+     - 1.043 / 1.153 → 1.071 / 1.220
+   * - ``clk``, fast
+     - 0.741 / 0.819 → 0.699 / 0.798
+     - 0.784 / 0.867 → 0.704 / 0.806
+     - 0.713 / 0.788 → 0.722 / 0.826
+   * - ``pclk``, slow
+     - 0.860 / 0.951 → 0.805 / 0.914
+     - 1.185 / 1.310 → 1.136 / 1.280
+     - 0.983 / 1.087 → 0.959 / 1.083
+   * - ``pclk``, typical
+     - 0.548 / 0.606 → 0.516 / 0.589
+     - 0.758 / 0.837 → 0.738 / 0.836
+     - 0.632 / 0.698 → 0.592 / 0.673
+   * - ``pclk``, fast
+     - 0.370 / 0.409 → 0.344 / 0.396
+     - 0.520 / 0.575 → 0.511 / 0.583
+     - 0.438 / 0.484 → 0.416 / 0.472
+
+``clk`` moved by more than 0.02 ns on at least one side at every corner in
+every design: by up to 0.092 ns early in A, 0.129 ns early in B and
+0.117 ns late in the grade, at the slow corner. The early side moved more
+than the late side in A and B (0.092 against 0.052 ns in A), which is the
+capacitance ranges' parting on top of a new tree. Only B's ``pclk`` at the
+typical and fast corners stayed within 0.02 ns on both sides. The top must
+therefore balance its ``clk`` and ``pclk`` trees to the release 1.3 figures
+of the design that it holds, with its own timing on revision 0.1.4, and take
+that design's release 1.3 SDCs, whose port delays fold in the new arrival at
+the port registers.
