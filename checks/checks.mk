@@ -72,6 +72,8 @@ SAME_DIGEST_RUN = $(CHECK_PYTHON) checks/same_layout.py --design $(CASES)/$(1) -
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 RESET_TREE_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/reset_tree.tcl
+# The reset tree cases are timed on the flow's cell library: the uneven skew case reads 0.650 ns on
+# the kit's revision 0.1.4 (0.649 ns on the platform's revision 0.1.3, release 1.2).
 GATE_RUN = CHECK_ARGS="-def $(CASES)/floorplan_good.def -spef $(CASES)/$(1)/missing.spef -reports $(CASES)/$(1) -pending $(2)" $(CHECK_OPENROAD) checks/flow_gate.tcl
 
 check-negative:
@@ -112,7 +114,7 @@ check-negative:
 	$(call expect,reset_tree_uneven,FAIL,FAIL  levels: 2 to 3 buffers from the bypass to a sink,$(call RESET_TREE_RUN,reset_tree_uneven.def))
 	$(call expect,reset_tree_fanout,FAIL,reset_tree_leaf_6_out drives 9 pins,$(call RESET_TREE_RUN,reset_tree_fanout.def))
 	$(call expect,reset_tree_unreached,FAIL,FAIL  reach: 24 of 25 reset pins of clk through the tree,$(call RESET_TREE_RUN,reset_tree_unreached.def))
-	$(call expect,reset_tree_skew,FAIL,FAIL  skew between columns 0.649 ns of the last sink,$(call RESET_TREE_RUN,reset_tree_skew.def))
+	$(call expect,reset_tree_skew,FAIL,FAIL  skew between columns 0.650 ns of the last sink,$(call RESET_TREE_RUN,reset_tree_skew.def))
 	$(call expect,reset_tree_parasitics,FAIL,FAIL  cannot read the parasitics,$(call RESET_TREE_RUN,reset_tree_good.def,-spef $(CASES)/reset_tree_missing.spef))
 	$(call expect,reset_tree_none,FAIL,FAIL  no tree: no synchronizer register,$(call RESET_TREE_RUN,floorplan_good.def))
 
