@@ -4,7 +4,290 @@ Penola-DSC releases
 Penola-DSC is delivered in revisions A and B and, since release 1.1, the
 speed grade B146 of revision B. All three share one outline, one set of pins,
 one macro placement and one power grid. Release 1.2 is the current
-release.
+release. Release 1.3 is signed off in its release runs but not yet made (see
+below).
+
+Release 1.3
+-----------
+
+Release 1.3 implements and signs off revisions A and B and the speed grade
+B146 on the kit's own revision of the SG13G2 standard cell library, revision
+0.1.4, at every corner, with the same RTL, constraints, outline, pins, pin
+order, macro placement and power grid as release 1.2 (*Penola-DSC
+specification, Library update 1.3*). Release 1.2 was signed off on the
+platform's copy of the library, revision 0.1.3. Timed on revision 0.1.4,
+release 1.2's layouts of A and B missed setup by 0.070 and 0.094 ns and hold
+by 0.002 and 0.005 ns (r14), so all three are laid out again. After routing, a
+new stage repairs hold on sign-off's own parasitics of each corner. The chip's
+top sees new timing models, clock insertion figures and SDCs, and times the
+block on revision 0.1.4 (*Penola-DSC integration notes, Release 1.3*).
+
+Each design was switched to the kit's library by its setting in
+``flow/flow.mk`` together with its corner entries, sign-off figures and
+renewed views, and the setting was then taken out with the three layouts
+rebuilding byte for byte (r14).
+
+The release runs (``signoff run CONFIG --release -j 3`` in the working
+checkout of commit 25e56ec, run s19) passed the release bars, with the lock
+check applied, and ``make -j2 signoff HANDOFF_JOBS=4`` on a clean clone of the
+same commit (run s20) rebuilt the three layouts byte for byte, built the
+hand-off views of all three and signed off A and B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Release run (s19)
+     - ``make signoff``, clean checkout (s20)
+   * - Revision A
+     - ``SIGNOFF PASS penola_dsc: 31 passed``
+     - ``SIGNOFF PASS penola_dsc: 30 passed``; own checks pass but
+       ``check-negative`` (see below)
+   * - Revision B
+     - ``SIGNOFF PASS penola_dsc_b: 32 passed``
+     - ``SIGNOFF PASS penola_dsc_b: 31 passed``, own checks pass
+   * - Speed grade B146
+     - ``SIGNOFF PASS penola_dsc_b146: 32 passed``
+     - no verdict: the disk of the machine filled during the run, and
+       rtl, routing, ir, drc and lvs stopped with errors, and the own checks
+       could not start (see below)
+
+In s20 one own check failed, on a figure of its own bad input:
+``check-negative`` expected the reset tree's uneven skew case to fail with
+0.649 ns, which it reads on revision 0.1.3, and the case read 0.650 ns on
+revision 0.1.4. The case still failed, as it must, on the skew; only the
+expected text was stale. Commit 47fb99a gives the new figure, and
+``make check-negative`` then passed all 40 cases, in the working checkout and
+in the same clean clone (s20). ``make signoff``'s exit status of s20 is 1
+for that check alone.
+
+The machine's disk filled at 21:59 during s20, while the grade's sign-off
+ran beside a landing check and the extra DRC runs of s21. Every run that
+wrote then failed: the grade's sign-off in s20 (its slack, electrical, clocks,
+sdc, power and 19 other checks had passed before), its own checks, the
+landing check, and all three extra DRC runs (see Not run). The grade's part
+of s20 must be run again, and release 1.3 is made only when one ``make
+signoff`` from a clean checkout gives ``SIGNOFF PASS`` for all three.
+
+Each run's record check passed against ``runs/signoff.csv``, so the figures
+below are the same in r14, s19 and s20. The lock check reads "not
+applicable" in the clean clone, which holds no copy of the locked files
+beside it; it passed in the release runs. The release 1.3 design is at commit
+47fb99a, which changes only that expected text against 25e56ec, the commit
+that s19 and s20 judged; the commits after it change only records and
+documents.
+``make -n signoff`` now prints what it would run and starts nothing.
+
+Release 1.2 against release 1.3, from sign-off (the release runs s16 of
+release 1.2, and the timing runs of r14 and the release runs s19 on the
+release 1.3 layouts, which the record check holds within 2% of each other),
+and the flow's reports. Slew is the worst over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A 1.2
+     - A 1.3
+     - B 1.2
+     - B 1.3
+     - Grade 1.2
+     - Grade 1.3
+   * - Sign-off setup, functional, slow (ns)
+     - +0.233
+     - +0.232
+     - +0.202
+     - +0.352
+     - +0.331
+     - +0.325
+   * - Sign-off hold, functional, slow (ns)
+     - +0.045
+     - +0.189
+     - +0.190
+     - +0.227
+     - +0.182
+     - +0.178
+   * - Sign-off setup, functional, typical (ns)
+     - +2.371
+     - +1.970
+     - +2.235
+     - +2.213
+     - +1.419
+     - +1.498
+   * - Sign-off hold, functional, typical (ns)
+     - +0.023
+     - +0.100
+     - +0.092
+     - +0.126
+     - +0.091
+     - +0.089
+   * - Sign-off setup, functional, fast (ns)
+     - +2.691
+     - +2.451
+     - +2.609
+     - +2.589
+     - +1.745
+     - +1.743
+   * - Sign-off hold, functional, fast (ns)
+     - +0.010
+     - +0.042
+     - +0.018
+     - +0.049
+     - +0.036
+     - +0.040
+   * - Sign-off setup, shift, slow (ns)
+     - +4.108
+     - +4.357
+     - +5.159
+     - +5.061
+     - +3.628
+     - +3.430
+   * - Sign-off hold, shift, slow (ns)
+     - +0.254
+     - +0.312
+     - +0.231
+     - +0.271
+     - +0.250
+     - +0.285
+   * - Sign-off setup, shift, typical (ns)
+     - +5.644
+     - +5.758
+     - +6.258
+     - +6.206
+     - +4.926
+     - +4.779
+   * - Sign-off hold, shift, typical (ns)
+     - +0.139
+     - +0.171
+     - +0.132
+     - +0.126
+     - +0.126
+     - +0.143
+   * - Sign-off setup, shift, fast (ns)
+     - +6.479
+     - +6.542
+     - +6.847
+     - +6.815
+     - +5.662
+     - +5.532
+   * - Sign-off hold, shift, fast (ns)
+     - +0.055
+     - +0.075
+     - +0.057
+     - +0.049
+     - +0.051
+     - +0.055
+   * - Worst slew, slow corner (ns)
+     - 0.839
+     - 0.854
+     - 0.851
+     - 0.871
+     - 0.887
+     - 0.865
+   * - Worst slew, typical corner (ns)
+     - 0.208
+     - 0.215
+     - 0.208
+     - 0.207
+     - 0.182
+     - 0.193
+   * - Worst slew, fast corner (ns)
+     - 0.171
+     - 0.138
+     - 0.130
+     - 0.133
+     - 0.118
+     - 0.128
+   * - Flow's worst setup against sign-off's, slow corner (ns)
+     - +0.143 / +0.233
+     - +0.149 / +0.232
+     - +0.112 / +0.202
+     - +0.324 / +0.352
+     - +0.265 / +0.331
+     - +0.238 / +0.325
+   * - Flow's worst hold against sign-off's, fast corner (ns)
+     - +0.043 / +0.010
+     - +0.062 / +0.042
+     - +0.035 / +0.018
+     - +0.038 / +0.049
+     - +0.048 / +0.036
+     - +0.059 / +0.040
+   * - Cell area (mm2), utilization
+     - 2.040, 59.69%
+     - 2.042, 59.71%
+     - 2.255, 63.21%
+     - 2.275, 63.54%
+     - 2.293, 63.84%
+     - 2.291, 63.80%
+   * - Power on the workload (mW)
+     - 167.9
+     - 168.3
+     - 162.7
+     - 162.9
+     - 188.1
+     - 186.9
+   * - Static drop, VDD and VSS
+     - 0.118%, 0.128%
+     - 0.171%, 0.107%
+     - 0.161%, 0.124%
+     - 0.142%, 0.122%
+     - 0.187%, 0.140%
+     - 0.206%, 0.177%
+
+Setup at the slow corner stays within 0.006 ns of release 1.2 in A and the
+grade, and gains 0.15 ns in B, although revision 0.1.4 costs each layout
+0.25 to 0.30 ns: the flow now repairs on the library that sign-off reads.
+Hold at the fast corner rises by 0.004 to 0.032 ns, because the round on
+sign-off's parasitics leaves no endpoint under 0.03 ns and the flow reads
+hold on the same library. The flow still reads setup 0.03 to 0.09 ns under
+sign-off, on the safe side. Area and power move by under 1% in every design.
+
+Not run
+~~~~~~~
+
+* ``make signoff`` from a clean checkout with a verdict for the grade. The
+  grade's part of s20 failed for want of disk space, not on a design fault,
+  and was not run again in this release's work.
+* The kit's extra DRC rules on the release 1.3 layouts. All three ran on one
+  core each for 16,690 s (A), 16,714 s (B) and 18,629 s (the grade), and each
+  failed to write its report because the disk was full (s21). No marker
+  count was read, so nothing is claimed for them. The grade's layouts have
+  never had these rules.
+* The density rules, on any of the three, for the reason given for release
+  1.2.
+* A landing check (``make ci``) on a clean clone of the release 1.3 commit.
+  The one started failed when the disk filled, after 33 to 36 minutes per
+  design under the full load of the other runs.
+* The timing models in a chip's floorplan. They were compared with each
+  design's flat timing only.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The flow reads setup 0.083 and 0.087 ns under sign-off in A and the grade,
+  more than the 0.05 ns aimed at (row LU-1). The gap is on the safe side and
+  comes from extraction, as in release 1.2.
+* The flow reads hold at the fast corner up to 0.020 ns above sign-off in A
+  and the grade. Stage ``5_3_eco`` holds every endpoint to 0.03 ns on
+  sign-off's own parasitics, but its listing of endpoints did not name one
+  input port path that sign-off read 2 ps under the margin on release 1.2's
+  layout of A (r14). On the release 1.3 layouts every endpoint is over the
+  margin at sign-off (+0.040 ns or more at the fast corner).
+* The early and late ``clk`` insertion moved by more than 0.02 ns in every
+  design and at every corner, so the chip's top must balance to the new
+  figures and take the new hand-off constraints (rows LU-4 and CL-3).
+* The rotator's wrap for 0x8000 + j0x8000 with both table halves at 0xFE01
+  or more, which no quarter-wave table holds, stands as in release 1.1.
+* Seven mutants survive in revision A, eight in B and seven in the grade
+  (s14), each answered by a proof of its module (``make proofs``). The proofs
+  cover one module each, and the step from its ports to the block's ports is
+  an argument from the RTL.
+* ``make signoff`` now runs its sign-off sequence from
+  ``signoff/full_signoff.sh``, so that ``make -n signoff`` starts nothing.
+  GNU make passes its job slots only to recipe lines that name ``$(MAKE)``,
+  so the own checks that the script's make calls after each sign-off run get
+  none of the calling make's slots. This follows from make's rules and was
+  not timed.
 
 Release 1.2
 -----------

@@ -14,38 +14,41 @@ outline and pins.
 
 ![Routed revision A](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from revision A's release 1.2
-layout (signed off in s15): delay buffers in two staggered rows at the north
-edge, sine tables along the south edge, the SRAM-free band between them, the
-transport region at the band's east end and lane 7's blocked band at the
-north-east corner.
+The picture is made by `make doc/layout.png` from revision A's release 1.3
+layout (run r14): delay buffers in two staggered rows at the north edge, sine
+tables along the south edge, the SRAM-free band between them, the transport
+region at the band's east end and lane 7's blocked band at the north-east
+corner.
 
 ## Status
 
-All three designs are on their release 1.2 layouts (*Layout update 1.2* in
-`doc/specification.rst`, run r13): routed repairs on sign-off's extraction at
-each corner, the transport registers at the east edge, the table word
-registers at their sine tables, lane 7's north band kept clear and the
-balanced reset release tree in every design. Each passed its whole sign-off
-with its renewed views (s15): `SIGNOFF PASS penola_dsc: 30 passed`,
-`SIGNOFF PASS penola_dsc_b: 31 passed` and
-`SIGNOFF PASS penola_dsc_b146: 31 passed`, and every own check passed after
-each. Release 1.2 (commit aad8e0f) is made: each design passed its release
-run (s16: `SIGNOFF PASS penola_dsc: 31 passed`, `penola_dsc_b: 32 passed`,
-`penola_dsc_b146: 32 passed`), and `make signoff` from a clean checkout
-rebuilt the three layouts byte for byte, built their views and gave
-`SIGNOFF PASS` for all three, with every own check passing (s17). The kit's
-extra DRC rules passed on A's and B's release 1.2 layouts with 0 markers
-(s18), and were not run on the grade's. Nothing stands in the pending list.
+All three designs are implemented and signed off on the kit's own revision of
+the SG13G2 cell library, revision 0.1.4, at every corner (*Library update
+1.3* in `doc/specification.rst`, run r14). Release 1.2 was signed off on the
+platform's copy, revision 0.1.3, on which its layouts of A and B missed setup
+and hold when timed on 0.1.4 (r14). The flow, the hand-off, the own checks
+and each sign-off configuration read 0.1.4, and a stage after routing repairs
+hold on sign-off's own parasitics of each corner.
 
-Release 1.1 (commit 4a2dc2a) is the previous release, with the same RTL and
-outline, and its layouts rebuild from that commit (DEF c56d05cd, 2ba8dee4,
-82ad40df). The layout changes landed as settings of each design, switched
-off, until each design passed with them, and were then made the only layout
-(r13, s15). The surviving mutants of all three designs are answered
-by proofs (`make proofs`) and one new check in revision B's bench (s14). The
-release notes, with what was not run and the known weaknesses, are in
-`doc/release.rst`.
+Each design passed its release run on revision 0.1.4 (s19):
+`SIGNOFF PASS penola_dsc: 31 passed`, `SIGNOFF PASS penola_dsc_b: 32
+passed` and `SIGNOFF PASS penola_dsc_b146: 32 passed`. `make signoff` from a
+clean checkout rebuilt the three layouts byte for byte and passed A and B
+(s20: 30 and 31 passed), with every own check passing but one negative case
+whose expected figure had moved by 1 ps with the library, since corrected.
+The grade's part of s20 and the kit's extra DRC rules on all three layouts
+(s21) failed when the machine's disk filled, so release 1.3 is not yet made
+and release 1.2 stays the current release. Nothing stands in the pending
+list.
+
+Release 1.2 (commit aad8e0f) is the previous release, with the same RTL,
+outline, pins, macros and grid, and its layouts rebuild from that commit (DEF
+5afb9b0c, 61d034cc, b4ee5b0b). The library change landed as a setting of each
+design, switched off, until each design was switched with its figures and
+views, and the setting was then taken out (r14). The surviving mutants of
+all three designs are answered by proofs (`make proofs`) and one new check in
+revision B's bench (s14). The release notes, with what was not run and the
+known weaknesses, are in `doc/release.rst`.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
 The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
@@ -58,18 +61,18 @@ still rebuilds from its own files.
 
 | Target (the specification's) | Revision A | Revision B | Speed grade B146 |
 |---|---|---|---|
-| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.233 ns (func), +4.108 ns (shift), s15 | +0.202 ns (func), +5.159 ns (shift), s15 | clk at 146.29 MHz: +0.331 ns (func), +3.628 ns (shift), s15 |
-| Hold 50 ps, fast corner | hold slack +0.010 ns (func), +0.055 ns (shift), s15 | +0.018 ns, +0.057 ns, s15 | +0.036 ns, +0.051 ns, s15 |
-| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.109 ns, s15 | pass, spread 0.156 ns, s15 | pass, spread 0.148 ns, s15 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s15 | 7 cycles, spread 0, s15 | 7 cycles, spread 0, s15 |
-| A frame per 256 cycles on each lane | 256 cycles, s15 | 256 cycles, s15 | 256 cycles, s15 |
-| Maximum transition 1.0 ns | electrical passes, worst 0.839 ns, s15 | passes, worst 0.851 ns, s15 | passes, worst 0.887 ns, s15 |
-| Static IR drop 3% per rail | 0.128%, fed at the chip's TopMetal2 crossings, s15 | 0.161%, s15 | 0.187%, s15 |
-| Utilization 60% with revision A, at most 65% with revision B | 59.69%, s15 and own check | 63.21%, s15 and own check | 63.84%, s15 and own check |
-| About 106,000 cells | 104,437 synthesized, s15 | 110,112 synthesized, s15 | 111,658 synthesized, s15 |
-| DRC and LVS clean | 0 markers, LVS clean, s15; extra rules 0 markers, s18 | 0 markers, LVS clean, s15; extra rules 0 markers, s18 | 0 markers, LVS clean, s15; extra rules not run |
-| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s15 | 0 changes in ports, pins, pin order, outline against A (s15); macros and supply shapes equal (own check) | the same as B (s15) |
-| Clock insertion for the top (not a target) | clk 1.815 ns slow, 0.780 ns fast, s15 | 1.882 ns slow, 0.826 ns fast, s15 | 1.709 ns slow, 0.751 ns fast, s15 |
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.232 ns (func), +4.357 ns (shift), s19 | +0.352 ns (func), +5.061 ns (shift), s19 | clk at 146.29 MHz: +0.325 ns (func), +3.430 ns (shift), s19 |
+| Hold 50 ps, fast corner | hold slack +0.042 ns (func), +0.075 ns (shift), s19 | +0.049 ns, +0.049 ns, s19 | +0.040 ns, +0.055 ns, s19 |
+| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.170 ns, s19 | pass, spread 0.285 ns, s19 | pass, spread 0.124 ns, s19 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s19 | 7 cycles, spread 0, s19 | 7 cycles, spread 0, s19 |
+| A frame per 256 cycles on each lane | 256 cycles, s19 | 256 cycles, s19 | 256 cycles, s19 |
+| Maximum transition 1.0 ns | electrical passes, worst 0.854 ns, s19 | passes, worst 0.871 ns, s19 | passes, worst 0.865 ns, s19 |
+| Static IR drop 3% per rail | 0.171%, fed at the chip's TopMetal2 crossings, s19 | 0.142%, s19 | 0.206%, s19 |
+| Utilization 60% with revision A, at most 65% with revision B | 59.71%, s19 and own check | 63.54%, s19 and own check | 63.80%, s19 and own check (r14) |
+| About 106,000 cells | 104,437 synthesized, s19 | 110,112 synthesized, s19 | 111,658 synthesized, s19 |
+| DRC and LVS clean | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) |
+| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s20 | 0 changes in ports, pins, pin order, outline against A (s19); macros and supply shapes equal (own check, s20) | the same as B (s19); own checks in r14 |
+| Clock insertion for the top (not a target), early / late | clk 1.632 / 1.854 ns slow, 0.699 / 0.798 ns fast, hand-off | 1.659 / 1.888 ns slow, 0.704 / 0.806 ns fast, hand-off | 1.690 / 1.911 ns slow, 0.722 / 0.826 ns fast, hand-off |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
 recorded figures of both revisions and the grade (`penola_dsc`, `penola_dsc_b`
@@ -84,7 +87,8 @@ The test command, which CI runs on every landing:
 For revisions A and B and the speed grade side by side, each in its own
 order and log in `build/ci/`, it runs the reference model's self-test, the
 sign-off command's lock, design, bench, coverage and mutant checks, the flow
-at full size through detailed routing and GDS, a gate on the flow's last
+at full size through detailed routing, the hold round on sign-off's own
+parasitics of the routed layout, and GDS, a gate on the flow's last
 stage (placement, supplies, slack, slew against the slow corner's RC and
 router markers), the equivalence proof of the routed netlist against the RTL,
 the sign-off command's early check on the placed design, and the project's
@@ -101,7 +105,9 @@ to `make gds` (one per stage), the same for revision B with a `-b` suffix
 views for the chip's top, see `doc/integration.rst`), `make views` to renew
 the committed views, `make retime` (a routed database under other constraints), `make extra-drc`,
 `make extra-drc-b` and `make extra-drc-b146` (the kit's extra DRC rules, hours on one core), and
-`make signoff` (the whole sign-off of the three and the own checks),
+`make signoff` (the whole sign-off of the three and the own checks; `make
+-n signoff` prints what it would run and starts nothing), `make eco` (the
+hold round on sign-off's parasitics, stage 5_3_eco),
 `make proofs` (proofs that the surviving mutants change no port where the
 interface gives a value, run s14) and `make path-figures` (clock-to-output at
 `rotated_*` by lane, and the transport and table word paths, from the
