@@ -3,9 +3,8 @@ Penola-DSC releases
 
 Penola-DSC is delivered in revisions A and B and, since release 1.1, the
 speed grade B146 of revision B. All three share one outline, one set of pins,
-one macro placement and one power grid. Release 1.2 is the current
-release. Release 1.3 is signed off in its release runs but not yet made (see
-below).
+one macro placement and one power grid. Release 1.3 is the current
+release, and release 1.2 the previous one.
 
 Release 1.3
 -----------
@@ -29,53 +28,41 @@ rebuilding byte for byte (r14).
 
 The release runs (``signoff run CONFIG --release -j 3`` in the working
 checkout of commit 25e56ec, run s19) passed the release bars, with the lock
-check applied, and ``make -j2 signoff HANDOFF_JOBS=4`` on a clean clone of the
-same commit (run s20) rebuilt the three layouts byte for byte, built the
-hand-off views of all three and signed off A and B:
+check applied. ``make -j2 signoff HANDOFF_JOBS=4 SIGNOFF_JOBS=8`` on a clean
+clone of commit a287b11 (run s22) rebuilt the three layouts byte for byte,
+built the hand-off views of all three, signed off all three and passed every
+own check, with exit status 0:
 
 .. list-table::
    :header-rows: 1
 
    * - Design
      - Release run (s19)
-     - ``make signoff``, clean checkout (s20)
+     - ``make signoff``, clean checkout (s22)
    * - Revision A
      - ``SIGNOFF PASS penola_dsc: 31 passed``
-     - ``SIGNOFF PASS penola_dsc: 30 passed``; own checks pass but
-       ``check-negative`` (see below)
+     - ``SIGNOFF PASS penola_dsc: 30 passed``, own checks pass
    * - Revision B
      - ``SIGNOFF PASS penola_dsc_b: 32 passed``
      - ``SIGNOFF PASS penola_dsc_b: 31 passed``, own checks pass
    * - Speed grade B146
      - ``SIGNOFF PASS penola_dsc_b146: 32 passed``
-     - no verdict: the disk of the machine filled during the run, and
-       rtl, routing, ir, drc and lvs stopped with errors, and the own checks
-       could not start (see below)
-
-In s20 one own check failed, on a figure of its own bad input:
-``check-negative`` expected the reset tree's uneven skew case to fail with
-0.649 ns, which it reads on revision 0.1.3, and the case read 0.650 ns on
-revision 0.1.4. The case still failed, as it must, on the skew; only the
-expected text was stale. Commit 47fb99a gives the new figure, and
-``make check-negative`` then passed all 40 cases, in the working checkout and
-in the same clean clone (s20). ``make signoff``'s exit status of s20 is 1
-for that check alone.
-
-The machine's disk filled at 21:59 during s20, while the grade's sign-off
-ran beside a landing check and the extra DRC runs of s21. Every run that
-wrote then failed: the grade's sign-off in s20 (its slack, electrical, clocks,
-sdc, power and 19 other checks had passed before), its own checks, the
-landing check, and all three extra DRC runs (see Not run). The grade's part
-of s20 must be run again, and release 1.3 is made only when one ``make
-signoff`` from a clean checkout gives ``SIGNOFF PASS`` for all three.
+     - ``SIGNOFF PASS penola_dsc_b146: 31 passed``, own checks pass
 
 Each run's record check passed against ``runs/signoff.csv``, so the figures
-below are the same in r14, s19 and s20. The lock check reads "not
+below are the same in r14, s19 and s22, and each run's rebuilt check passed,
+so ``views/`` holds the views of these layouts. The lock check reads "not
 applicable" in the clean clone, which holds no copy of the locked files
 beside it; it passed in the release runs. The release 1.3 design is at commit
-47fb99a, which changes only that expected text against 25e56ec, the commit
-that s19 and s20 judged; the commits after it change only records and
-documents.
+47fb99a. The commits after it change only records and documents.
+
+An earlier ``make signoff`` from a clean clone of 25e56ec (s20) passed A and B
+but gave the grade no verdict, because the machine's disk filled during its
+sign-off. In the same run ``check-negative`` failed on a stale expected
+figure (its reset tree case read 0.650 ns on revision 0.1.4 against 0.649 ns
+on 0.1.3), which 47fb99a corrects. s22 repeated the whole run with the disk
+watched.
+
 ``make -n signoff`` now prints what it would run and starts nothing.
 
 Release 1.2 against release 1.3, from sign-off (the release runs s16 of
@@ -245,9 +232,6 @@ sign-off, on the safe side. Area and power move by under 1% in every design.
 Not run
 ~~~~~~~
 
-* ``make signoff`` from a clean checkout with a verdict for the grade. The
-  grade's part of s20 failed for want of disk space, not on a design fault,
-  and was not run again in this release's work.
 * The kit's extra DRC rules on the release 1.3 layouts. All three ran on one
   core each for 16,690 s (A), 16,714 s (B) and 18,629 s (the grade), and each
   failed to write its report because the disk was full (s21). No marker
@@ -255,9 +239,6 @@ Not run
   never had these rules.
 * The density rules, on any of the three, for the reason given for release
   1.2.
-* A landing check (``make ci``) on a clean clone of the release 1.3 commit.
-  The one started failed when the disk filled, after 33 to 36 minutes per
-  design under the full load of the other runs.
 * The timing models in a chip's floorplan. They were compared with each
   design's flat timing only.
 

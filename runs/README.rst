@@ -781,6 +781,39 @@ Utilization adds the macros and divides by the core.
      - 0
      - 2.291
      - 63.80%
+   * - s22 make signoff from a clean checkout, revision A, release 1.3
+     - a287b11 (layout of r14)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.232
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2.042
+     - 59.71%
+   * - s22 make signoff from a clean checkout, revision B, release 1.3
+     - a287b11 (layout of r14)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.352
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 2.275
+     - 63.54%
+   * - s22 make signoff from a clean checkout, the grade, release 1.3
+     - a287b11 (layout of r14)
+     - 5,233.9 x 1,164.2
+     - full sign-off, PASS
+     - +0.325
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 2.291
+     - 63.80%
 
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
@@ -815,4 +848,4 @@ Records:
 - ``s15_release_1_2_signoff.rst``: whole sign-off of the release 1.2 layouts of all three designs
 - ``s16_release_1_2.rst``: release runs of all three (s16), ``make signoff`` of all three from a clean checkout (s17), and the kit's extra DRC rules on A and B (s18), release 1.2
 - ``r14_library_update.rst``: library update 1.3, release 1.2's layouts timed on the kit's cell library, one path on both revisions, the first layouts on 0.1.4, the flow against sign-off, and the hold round on sign-off's parasitics
-- ``s19_release_1_3.rst``: release runs of all three (s19), ``make signoff`` of all three from a clean checkout (s20), and the kit's extra DRC rules on all three (s21), release 1.3
+- ``s19_release_1_3.rst``: release runs of all three (s19), ``make signoff`` of all three from a clean checkout (s20, and s22 after the disk filled), and the kit's extra DRC rules on all three (s21, and s23), release 1.3

@@ -1,9 +1,10 @@
-s19 to s21: release 1.3
+s19 to s23: release 1.3
 =======================
 
 Release runs of the three designs (s19), ``make signoff`` of all three from
-a clean checkout (s20), and the kit's extra DRC rules on the three release
-1.3 layouts (s21). Every layout here is the one of r14: DEF sha256 68d0ab61
+a clean checkout (s20, and again in s22 after the disk filled), and the kit's
+extra DRC rules on the three release 1.3 layouts (s21, and again in s23).
+Every layout here is the one of r14: DEF sha256 68d0ab61
 (A), 3bbf71ea (B) and d66a5fdb (the grade), GDS 4e105d65, f74b9e18 and
 f70cb2fd.
 
@@ -86,3 +87,76 @@ database and report for want of disk space:
 
 No marker count was read from any of them, so the extra rules stand as not
 run on release 1.3.
+
+``make signoff`` from a clean checkout, again (s22)
+---------------------------------------------------
+
+A clean clone of commit a287b11 (the release 1.3 design of 47fb99a with
+records and documents only after it), with an empty HOME, ran ``make -j2 gds
+gds-b gds-b146 power-sources`` and then ``make -j2 signoff HANDOFF_JOBS=4
+SIGNOFF_JOBS=8``, beside the three extra DRC runs of s23 and nothing else.
+The disk kept at least 48 GB free. The layouts took 1,014 s and rebuilt byte
+for byte (DEF and GDS sha256 as above). The hand-offs, the three sign-off runs
+and their own checks took 8,146 s more, and ``make signoff`` ended with exit
+status 0.
+
+::
+
+    SIGNOFF PASS penola_dsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS penola_dsc_b: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS penola_dsc_b146: 31 passed; not applicable: lock, levels, faults
+
+The lock check is not applicable in a clean clone, which has no copy of the
+locked files beside it, and the release runs of s19 applied it. The rebuilt
+check passed in each run (4 of 4), so the views that the clean checkout
+built equal the committed ``views/``, and the record check passed 20 of 20
+figures in each, so the figures of r14 and s19 came out again within 2%.
+Sign-off figures read from each run's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+     - Grade
+   * - Setup, func, slow (ns)
+     - +0.232
+     - +0.352
+     - +0.325
+   * - Hold, func, fast (ns)
+     - +0.042
+     - +0.049
+     - +0.040
+   * - Hold, shift, fast (ns)
+     - +0.075
+     - +0.049
+     - +0.055
+   * - Power on the workload (mW)
+     - 168.3
+     - 162.9
+     - 186.9
+   * - Static drop, worst rail
+     - 0.171%
+     - 0.142%
+     - 0.206%
+   * - Utilization
+     - 59.71%
+     - 63.54%
+     - 63.80%
+   * - Mutants caught, all / control
+     - 90% / 80%
+     - 90% / 75%
+     - 93.3% / 75%
+
+Every own check passed in all three designs: the mutant proofs (8 for each
+design, each with its negative case failing), the flow gate, equivalence of
+the final netlist with the RTL (exit 0), floorplan, same layout, utilization,
+scan shift through all 16 chains, the reset's four-state run and the reset
+tree. ``check-negative`` passed all 40 cases, its reset tree skew case
+failing as it must with ``FAIL  skew between columns 0.650 ns of the last
+sink``. The surviving mutants are the ones that ``make proofs`` answers
+(s14).
+
+This is the ``make signoff`` from a clean checkout that release 1.3 needed:
+all three designs pass with their own checks, so release 1.3 is made.

@@ -30,15 +30,12 @@ and hold when timed on 0.1.4 (r14). The flow, the hand-off, the own checks
 and each sign-off configuration read 0.1.4, and a stage after routing repairs
 hold on sign-off's own parasitics of each corner.
 
-Each design passed its release run on revision 0.1.4 (s19):
-`SIGNOFF PASS penola_dsc: 31 passed`, `SIGNOFF PASS penola_dsc_b: 32
-passed` and `SIGNOFF PASS penola_dsc_b146: 32 passed`. `make signoff` from a
-clean checkout rebuilt the three layouts byte for byte and passed A and B
-(s20: 30 and 31 passed), with every own check passing but one negative case
-whose expected figure had moved by 1 ps with the library, since corrected.
-The grade's part of s20 and the kit's extra DRC rules on all three layouts
-(s21) failed when the machine's disk filled, so release 1.3 is not yet made
-and release 1.2 stays the current release. Nothing stands in the pending
+Release 1.3 is the current release. Each design passed its release run on
+revision 0.1.4 (s19): `SIGNOFF PASS penola_dsc: 31 passed`, `SIGNOFF PASS
+penola_dsc_b: 32 passed` and `SIGNOFF PASS penola_dsc_b146: 32 passed`.
+`make signoff` from a clean checkout of commit a287b11 (s22) rebuilt the
+three layouts byte for byte and gave `SIGNOFF PASS` for all three (30, 31
+and 31 passed), with every own check passing. Nothing stands in the pending
 list.
 
 Release 1.2 (commit aad8e0f) is the previous release, with the same RTL,
@@ -71,7 +68,7 @@ still rebuilds from its own files.
 | Utilization 60% with revision A, at most 65% with revision B | 59.71%, s19 and own check | 63.54%, s19 and own check | 63.80%, s19 and own check (r14) |
 | About 106,000 cells | 104,437 synthesized, s19 | 110,112 synthesized, s19 | 111,658 synthesized, s19 |
 | DRC and LVS clean | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) |
-| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s20 | 0 changes in ports, pins, pin order, outline against A (s19); macros and supply shapes equal (own check, s20) | the same as B (s19); own checks in r14 |
+| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s22 | 0 changes in ports, pins, pin order, outline against A (s19); macros and supply shapes equal (own check, s22) | the same as B (s19); own checks in r14 |
 | Clock insertion for the top (not a target), early / late | clk 1.632 / 1.854 ns slow, 0.699 / 0.798 ns fast, hand-off | 1.659 / 1.888 ns slow, 0.704 / 0.806 ns fast, hand-off | 1.690 / 1.911 ns slow, 0.722 / 0.826 ns fast, hand-off |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
