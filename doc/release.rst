@@ -63,7 +63,15 @@ figure (its reset tree case read 0.650 ns on revision 0.1.4 against 0.649 ns
 on 0.1.3), which 47fb99a corrects. s22 repeated the whole run with the disk
 watched.
 
-``make -n signoff`` now prints what it would run and starts nothing.
+The kit's extra DRC rules passed on all three release 1.3 layouts, with 862
+rules and 0 markers each (s23; the SRAMs are the kit's black boxes, and
+density is not among them). This is the grade's first run of these rules.
+An earlier attempt (s21) ran its decks to the end but could not write its
+reports on the full disk.
+
+``make -n signoff`` now prints what it would run and starts nothing. The
+landing check (``.ci/run``) on a clean clone of commit d80f4e6 passed in
+1,632 s, run at low priority beside the three DRC runs of s23.
 
 Release 1.2 against release 1.3, from sign-off (the release runs s16 of
 release 1.2, and the timing runs of r14 and the release runs s19 on the
@@ -232,11 +240,6 @@ sign-off, on the safe side. Area and power move by under 1% in every design.
 Not run
 ~~~~~~~
 
-* The kit's extra DRC rules on the release 1.3 layouts. All three ran on one
-  core each for 16,690 s (A), 16,714 s (B) and 18,629 s (the grade), and each
-  failed to write its report because the disk was full (s21). No marker
-  count was read, so nothing is claimed for them. The grade's layouts have
-  never had these rules.
 * The density rules, on any of the three, for the reason given for release
   1.2.
 * The timing models in a chip's floorplan. They were compared with each

@@ -160,3 +160,27 @@ sink``. The surviving mutants are the ones that ``make proofs`` answers
 
 This is the ``make signoff`` from a clean checkout that release 1.3 needed:
 all three designs pass with their own checks, so release 1.3 is made.
+
+The kit's extra DRC rules, again (s23)
+--------------------------------------
+
+The same three configurations ran again from 23:17, one core each, beside
+s22 and a landing check, on copies of the final GDS and DEF (the bytes of
+r14, GDS sha256 as above), with the disk watched. All three wrote their
+reports:
+
+::
+
+    A:     PASS  drc  3 of 3 items passed, 17666 s   (862 KLayout rules, 0 markers)
+    B:     PASS  drc  3 of 3 items passed, 18596 s   (862 KLayout rules, 0 markers)
+    grade: PASS  drc  3 of 3 items passed, 18343 s   (862 KLayout rules, 0 markers)
+
+Each also found 0 shapes of the database missing from the GDS and 0 cells
+differing. The SRAMs are black boxes, the kit's own, and density was not
+checked, as the notes of each run state. This is the grade's first run of
+the extra rules on any of its layouts.
+
+A landing check (``.ci/run`` with an empty HOME) on a clean clone of commit
+d80f4e6, which adds the s22 records to a287b11, ran at low priority beside
+the three DRC runs and passed in 1,632 s (A 1,440 s, B 1,569 s, the grade
+1,632 s, side by side).

@@ -67,7 +67,7 @@ still rebuilds from its own files.
 | Static IR drop 3% per rail | 0.171%, fed at the chip's TopMetal2 crossings, s19 | 0.142%, s19 | 0.206%, s19 |
 | Utilization 60% with revision A, at most 65% with revision B | 59.71%, s19 and own check | 63.54%, s19 and own check | 63.80%, s19 and own check (r14) |
 | About 106,000 cells | 104,437 synthesized, s19 | 110,112 synthesized, s19 | 111,658 synthesized, s19 |
-| DRC and LVS clean | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) | 0 markers, LVS clean, s19; extra rules not obtained (s21) |
+| DRC and LVS clean | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) |
 | Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s22 | 0 changes in ports, pins, pin order, outline against A (s19); macros and supply shapes equal (own check, s22) | the same as B (s19); own checks in r14 |
 | Clock insertion for the top (not a target), early / late | clk 1.632 / 1.854 ns slow, 0.699 / 0.798 ns fast, hand-off | 1.659 / 1.888 ns slow, 0.704 / 0.806 ns fast, hand-off | 1.690 / 1.911 ns slow, 0.722 / 0.826 ns fast, hand-off |
 
