@@ -89,12 +89,13 @@ A frame may be sent only when all its samples have been received. Frame
 ``k`` is never sent in a slot that starts less than 8 cycles after the beat
 carrying sample ``512k - D(k) + 511``. Unless replays or earlier frames are
 still waiting, it is sent no later than the first slot that starts 40 cycles
-after that beat. Replays go first, and normal frames are sent in order of
-frame index, with no index skipped.
+after that beat. Both bounds count the cycles between the ``clk`` edges that
+sample the beat and ``frame_start``. Replays go first, and normal frames are
+sent in order of frame index, with no index skipped.
 
-The first three frames after ``rst_n`` (indices 0, 1 and 2) carry
-``frame_replay``, because the filterbank's window still holds frames from
-before the reset.
+The first three frames after ``rst_n`` (indices 0, 1 and 2) are normal frames
+with ``frame_replay`` set, because the filterbank's window still holds frames
+from before the reset.
 
 Delay model
 -----------
@@ -272,10 +273,16 @@ An epoch event is a cycle in which ``epoch`` is 1 after a cycle in which it
 was 0. At the event every lane copies its shadow registers into its pending
 set (delay and rate, and in revision B ACCEL and PHASE_OFFSET with them), and
 the frame timer names the switch index, which is the
-input frame index then arriving plus 3. Each lane loads the pending set at
-that index, in whatever slot the index is computed. A later epoch replaces
-a pending set that has not been reached yet. Epochs must be at least 16
-frames apart.
+input frame index then arriving plus 3. The input frame then arriving is the
+one that holds lane 0's next beat, ``floor(n / 256)`` when ``n`` beats were
+received before the edge that samples the event. Each lane loads the pending
+set at that index, in whatever slot the index is computed. A later epoch
+replaces a pending set that has not been reached yet. Epochs must be at least
+16 input frames apart, so that their switch indices are 16 apart.
+
+``rst_n`` clears the epoch register, so ``epoch`` held high through ``rst_n``
+makes an event just after the release, which copies the shadow registers'
+reset values into the pending set.
 
 An APB write to a shadow register and an epoch event that meet in the same
 cycles may be taken in either order. Each 32-bit word is copied whole, either
@@ -285,11 +292,12 @@ Spectra and rotation
 --------------------
 
 The filterbank returns one spectrum of 256 channels for every frame sent,
-replays included, in the order sent, with its last channel within 1,536
-cycles of the end of the frame. A spectrum's channels come in order 0 to 255 on beats with
-``spectrum_valid`` high, which need not be consecutive. ``spectrum_first``
-is high on channel 0. ``spectrum_replay`` is the ``frame_replay`` of the
-frame, held for the whole spectrum, and the lane takes it from channel 0.
+replays included, in the order sent, each starting after the last beat of its
+frame, with its last channel within 1,536 cycles of the end of the frame. A
+spectrum's channels come in order 0 to 255 on beats with ``spectrum_valid``
+high, which need not be consecutive. ``spectrum_first`` is high on channel 0.
+``spectrum_replay`` is the ``frame_replay`` of the frame, held for the whole
+spectrum, and the lane takes it from channel 0.
 
 For every frame it sends, replays included, the lane queues a phase slope
 (up to 8 are outstanding). A push into a full queue is lost and sets the
@@ -303,7 +311,8 @@ deferral included, so ``r`` can exceed one sample. The slope in units of
 ``slope = (2 * r) mod 1024`` held as a 32-bit number (UQ10.22). Each
 ``spectrum_first`` pops one slope. If the queue is empty the whole spectrum
 is dropped and the drop counter increments. Channels that arrive before the
-first ``spectrum_first`` after ``rst_n`` are dropped too.
+first ``spectrum_first`` after ``rst_n`` are dropped too, without a count or
+status bit.
 
 Channel ``c`` of a spectrum gets the phase ``acc(c) = (P + c * slope) mod
 2^32`` and the table index ``p = acc[31:22]`` (10 bits, truncated). ``P`` is
@@ -367,7 +376,8 @@ arrives. With successive switch indices at least 16 apart, every spectrum
 gets the offset of its own frame's index, and 8 apart are enough while the
 slope queue never overflows. With switches closer than that, a spectrum of a
 frame from before the earlier of two switches can be rotated with the newer
-offset. The epoch spacing of 16 frames that `Epoch`_ requires avoids this.
+offset. The epoch spacing of 16 input frames that `Epoch`_ requires avoids
+this.
 
 As an example, a lane at delay 100.25 (slope ``0x0020_0000``, half a table
 step per channel) runs with offset ``0x4000_0000``, and an epoch loads
@@ -396,7 +406,8 @@ Registers are 32 bits wide and word addressed, and ``apb_addr[1:0]`` is
 ignored. Lane ``n`` has its block at ``0x1000 * (n + 1)``. An address that
 is not listed, or that belongs to a lane number at or above ``LANES``, ends
 with ``apb_slverr``. A write to a read-only register is ignored and ends
-without error.
+without error. Bits outside the listed fields read 0, and writes to them are
+ignored.
 
 Block registers:
 
@@ -405,7 +416,7 @@ Offset   Name          Access  Contents
 =======  ============  ======  =====================================================
 0x000    ID            RO      ``[31:16]`` 0xD5C0, ``[15:8]`` revision (0x0A in A, 0x0B in B), ``[7:0]`` LANES
 0x004    BLOCK_STATUS  RO      ``[0]`` the ``clk`` domain is out of reset
-0x008    INPUT_FRAME   RO      ``[15:0]`` input frame index now arriving
+0x008    INPUT_FRAME   RO      ``[15:0]`` ``floor(n / 256)`` for the ``n`` beats received
 0x00C    SWITCH        RO      ``[15:0]`` switch index of the last epoch, ``[16]`` an epoch has been seen
 =======  ============  ======  =====================================================
 
@@ -420,15 +431,19 @@ Offset        Name          Access  Contents
 0x00C         ACCEL         RW      B: ``A``, signed, 2^-54 sample per frame per frame, reset 0.
                                     A: reads 0, writes ignored
 0x010         PHASE_OFFSET  RW      B: ``P``, UQ0.32 of a turn, reset 0. A: reads 0, writes ignored
-0x014         ACTIVE_DELAY  RO      ``M`` of the last frame index computed, as the delay path reads it
+0x014         ACTIVE_DELAY  RO      ``M`` of the last frame index computed, as the delay path reads it,
+                                    ``M(k+1)`` from three cycles after normal frame ``k`` is
+                                    committed, which is 32 cycles before frame ``k`` starts
 0x018         STATUS        W1C     sticky: ``[0]`` delay saturated at 0, ``[1]`` saturated at 512,
                                     ``[2]`` step deferred, ``[3]`` spectrum dropped, ``[4]`` slope
                                     queue overflow, ``[5]`` buffer overflow, and in B only ``[6]``
                                     rate saturated, ``[7]`` model delay saturated
 0x01C         DEFER_COUNT   WC      ``[15:0]`` deferred steps, saturating, a write clears it
 0x020         DROP_COUNT    WC      ``[15:0]`` dropped spectra, saturating, a write clears it
-0x024         FRAME_INDEX   RO      ``[15:0]`` index of the last normal frame sent
-0x028         USED_DELAY    RO      ``[9:0]`` integer delay of the last frame sent
+0x024         FRAME_INDEX   RO      ``[15:0]`` index of the last normal frame sent, 0 until the
+                                    first frame after ``rst_n`` is sent
+0x028         USED_DELAY    RO      ``[9:0]`` integer delay of the last frame sent, 0 until the
+                                    first frame after ``rst_n`` is sent
 0x400-0x7FC   SINE_TABLE    RW      word ``i`` at ``0x400 + 4i``, ``S(i)`` in ``[31:16]``, ``C(i)`` in ``[15:0]``
 ============  ============  ======  ============================================================
 
@@ -442,8 +457,10 @@ The sine table keeps its contents through ``rst_n``.
 
 The sine table can be read or written only while the lane's rotation is
 idle: ``rotate_enable`` is 0 and no spectrum that started with it set is
-still in progress. At other times a table access ends with ``apb_slverr``
-and has no effect. It never waits for traffic.
+still in progress. A spectrum is in progress from its channel 0 to its
+channel 255 at the spectrum input, replay spectra included, and one dropped
+for want of a slope never is. At other times a table access ends with
+``apb_slverr`` and has no effect. It never waits for traffic.
 
 APB
 ---
@@ -477,8 +494,11 @@ own clock, which ``test_mode`` bypasses.
      - 2,048 ``clk`` cycles
      - Every lane and the shared ``clk`` logic are cleared, sample and
        spectrum inputs are ignored, every valid output is low, and an APB
-       access to a ``clk``-domain register or table ends with
-       ``apb_slverr`` and no effect.
+       access to a ``clk``-domain register or table that starts during it
+       ends with ``apb_slverr`` and no effect. An access that ``rst_n``
+       cuts ends with the addressed block's own answer or with
+       ``apb_slverr``, and a table write that ends with ``apb_slverr`` may
+       still have written its word.
    * - ``presetn``
      - 16 ``pclk`` cycles
      - The APB slave is cleared, ``apb_ready`` and ``apb_slverr`` are low,
@@ -487,7 +507,8 @@ own clock, which ``test_mode`` bypasses.
 The minimum length of ``rst_n`` is longer than the filterbank's latency plus
 one frame, so spectra still in flight arrive while the inputs are ignored.
 The minimum length of ``presetn`` covers the longest ``clk``-side access, so
-no stale acknowledge can complete a later transfer.
+no stale acknowledge can complete a later transfer. A clock may stop only
+while its own domain's reset is asserted.
 
 After ``rst_n`` rises, the first sample or spectrum beat that a lane accepts
 is one sampled at the third rising edge of ``clk`` or later. Beats in the

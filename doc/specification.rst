@@ -74,8 +74,9 @@ document rests on them.
      - 4,096 - 512 (see `Steps and deferral`_)
      - 3,584 samples
    * - Slope queue depth
-     - (256 + 1,536) / 256 frames started before the oldest spectrum must
-       begin, plus one started in the cycle of its ``spectrum_first``
+     - 1 + floor((32 + 256 + 1,536) / 256), one slope a slot from a frame's
+       commit, 32 cycles before it starts, to its spectrum starting 1,536
+       cycles after it ends (see `Phase path`_)
      - 8
    * - Spectrum latency
      - seven register stages from input to transport (see `Phase path`_)
@@ -195,24 +196,25 @@ Frame scheduling
 The frame timer divides time into 256-cycle slots common to every lane and
 sends each lane a slot-boundary pulse one cycle early. In each slot a lane
 sends one frame or none, as *Penola-DSC interface, Frames* requires. Pending
-replays go first, then the next normal frame if all its samples have arrived
-at least 8 cycles before the slot starts, otherwise nothing. A frame is never
-sent before all its samples have been received, even though the reader could
-stay ahead of the writer. We need that rule for the epoch (see `Epoch`_).
+replays go first, then the next normal frame if all its samples have arrived,
+otherwise nothing. A frame is never sent before all its samples have been
+received, even though the reader could stay ahead of the writer. We need that
+rule for the epoch (see `Epoch`_).
 The cycle-level rules that the scheduler and the read pipeline follow, and
 what their Murphi models check, are in *Frame scheduler and read pipeline*.
 In the RTL a frame is committed at cycle 224 of the slot before it, when its
-last sample's beat was sampled at least 35 cycles before the slot starts.
+last sample's beat was sampled at least 35 cycles before the slot starts,
+counted between the same edges as the interface's bounds of 8 and 40 cycles.
 
-During the slot of frame ``k-1`` the scheduler gets ``M(k)`` from the delay
-model and, at cycle 64, decides whether frame ``k`` continues at the old
-delay, steps or defers. For the rest of the slot it builds both candidate read
+At cycle 64 of the slot of frame ``k-1`` the scheduler reads ``M(k)`` from
+the delay model and decides whether frame ``k`` continues at the old delay,
+steps or defers. For the rest of the slot it builds both candidate read
 pointers, the next normal frame and the first replay. At the boundary it only
 selects one, so the read-pointer update settles in one cycle.
 
-The first three frames after ``rst_n`` (indices 0, 1 and 2) carry
-``frame_replay``, because the filterbank still holds frames from before the
-reset. Their spectra are dropped like those of any replay.
+The first three frames after ``rst_n`` are normal frames with
+``frame_replay`` set (see *Penola-DSC interface, Frames*), and their spectra
+are dropped like those of any replay.
 
 Steps and deferral
 ~~~~~~~~~~~~~~~~~~
@@ -256,7 +258,8 @@ Delay model
 
 Each lane keeps three sets of delay and rate: the shadow set that APB writes,
 the pending set copied at an epoch, and the active set. The model computes
-``M(k)`` once per frame index, during the slot of frame ``k-1`` and in time
+``M(k)`` once per frame index, when normal frame ``k-1`` is committed, at
+cycle 224 of the slot before its own, and has it three cycles later, in time
 for the decision at cycle 64. Replays and empty slots never move it, so every
 lane holds the same delay for the same index. In revision A the sum
 ``M(k-1) + rate`` is formed on 33 bits and saturated to 0.0 and 512.0, which
@@ -281,8 +284,8 @@ computed the switch index before the epoch names it, and the broadcast has at
 least one input frame, 292 cycles, to reach the east end. Had frames been
 sent as their samples arrived, the same lane could have been sending frame
 ``j+1`` and computing ``j+2`` already. A lane that lags after a step is only
-further from the switch index. Epochs at least 16 frames apart never replace
-a pending set that a lane still needs.
+further from the switch index. Epochs at least 16 input frames apart never
+replace a pending set that a lane still needs.
 
 Phase path
 ----------
@@ -290,10 +293,13 @@ Phase path
 The filterbank returns every spectrum in the order its frames were sent. For
 every frame it sends, replays and the first three after reset included, the
 lane pushes one slope into an 8-entry queue, and every ``spectrum_first``
-pops one. The depth covers the filterbank's 1,536-cycle latency. From the
-start of a frame to the latest start of its spectrum 256 + 1,536 cycles pass,
-in which seven frames can start, and an eighth can start in the very cycle of
-the pop. A spectrum that finds the queue empty is dropped whole and counted.
+pops one. The depth covers a spectrum that starts as late as 1,536 cycles
+after its frame ends, later than the interface allows. A frame's slope is
+pushed when the frame is committed, 32 cycles before it starts, so its
+spectrum pops it at most 32 + 256 + 1,536 = 1,824 cycles later. At most one
+slope is pushed in each 256-cycle slot, so seven more can follow it in that
+time, the last 1,792 cycles after it, and the queue holds eight. A spectrum that finds the queue empty is
+dropped whole and counted.
 
 The slope of a normal frame is ``(2r mod 1024)`` in UQ10.22, in units of
 1/1024 turn per channel. A replay's slope is never applied, because its
@@ -647,9 +653,9 @@ A holder is written again two switches after it was written. When switch
 switch ``k1``. The queue holds at most 8 slopes, all of frames from ``k0 - 8``
 on, because replays repeat only the three indices before a step. So with
 ``k0 - k1`` at least 8 no waiting spectrum uses that holder. The interface's
-epoch spacing of 16 frames keeps twice that distance. As an example, take
-switches at 100 and 200 with the queue full when index 200 is computed. The
-queue then holds frames 192 to 199, all with the tag of switch 100, while
+epoch spacing of 16 input frames keeps twice that distance. As an example,
+take switches at 100 and 200 with the queue full when index 200 is computed.
+The queue then holds frames 192 to 199, all with the tag of switch 100, while
 switch 200 writes the holder of the frames before 100.
 
 Carrying the offset in full through the 8-entry queue would take 256 more
