@@ -89,15 +89,15 @@ module rotator (
 
     reg signed [25:0] real_low;
     reg signed [25:0] imag_low;
-    reg signed [23:0] real_high;
-    reg signed [23:0] imag_high;
+    reg signed [24:0] real_high;
+    reg signed [24:0] imag_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             real_low <= 26'sd0;
             imag_low <= 26'sd0;
-            real_high <= 24'sd0;
-            imag_high <= 24'sd0;
+            real_high <= 25'sd0;
+            imag_high <= 25'sd0;
         end else begin
             real_low <= real_in * cosine_low + imag_in * sine_low;
             imag_low <= imag_in * cosine_low - real_in * sine_low;
@@ -109,8 +109,8 @@ module rotator (
     // Stage 5, join, round and saturate
     localparam signed [33:0] HALF = 34'sd16384;
 
-    wire signed [33:0] real_sum = {real_high[23], real_high, 9'd0} + {{8{real_low[25]}}, real_low} + HALF;
-    wire signed [33:0] imag_sum = {imag_high[23], imag_high, 9'd0} + {{8{imag_low[25]}}, imag_low} + HALF;
+    wire signed [33:0] real_sum = {real_high, 9'd0} + {{8{real_low[25]}}, real_low} + HALF;
+    wire signed [33:0] imag_sum = {imag_high, 9'd0} + {{8{imag_low[25]}}, imag_low} + HALF;
     wire [18:0] real_rounded;
     wire [18:0] imag_rounded;
     wire [14:0] real_fraction_unused;
