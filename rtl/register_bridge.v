@@ -182,6 +182,8 @@ module register_bridge #(
     wire answer_error = local_error_2 | (|lane_response_error);
 
     // Response bank, clocked only when an answer arrives
+    // It has no reset, because the APB side may still take it after rst_n has cleared the
+    // acknowledge that its synchronizer has already seen.
     wire response_clk;
 
     clock_gate response_gate (
@@ -191,14 +193,9 @@ module register_bridge #(
         .gated_clk (response_clk)
     );
 
-    always @(posedge response_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            response_data <= 32'd0;
-            response_error <= 1'b0;
-        end else begin
-            response_data <= answer_data;
-            response_error <= answer_error;
-        end
+    always @(posedge response_clk) begin
+        response_data <= answer_data;
+        response_error <= answer_error;
     end
 
 endmodule

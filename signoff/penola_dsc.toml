@@ -82,7 +82,7 @@ reason = "address, data and direction are held unchanged while the request is up
 scheme = "qualified"
 from = ["bridge.response_data", "bridge.response_error"]
 to = ["apb.apb_rdata", "apb.apb_slverr"]
-reason = "the response is held unchanged while the acknowledge is up, and the APB side takes it only once the synchronized acknowledge has risen"
+reason = "the response bank is loaded only by an answer, one cycle before the acknowledge rises, and has no reset, so it holds until the next answer even after rst_n clears an acknowledge that the APB side has already sampled. The APB side takes it only once the synchronized acknowledge has risen"
 
 # The interface addresses 32-bit words and ignores the byte offset.
 [[allow]]
