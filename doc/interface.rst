@@ -475,7 +475,9 @@ them crosses by a four-phase handshake. Every transfer ends within 32
 The address, data and direction of a crossing are held in registers with no
 reset, and change only when a new request is prepared after the previous
 acknowledge has fallen. A write is therefore done whole or not at all, even
-if ``presetn`` falls while it crosses.
+if ``presetn`` falls while it crosses. The answer of the ``clk`` domain is
+likewise held in registers with no reset until the next access is answered,
+so an access that ``rst_n`` cuts after its answer still ends with it.
 
 Resets
 ------
@@ -510,9 +512,9 @@ The minimum length of ``presetn`` covers the longest ``clk``-side access, so
 no stale acknowledge can complete a later transfer. A clock may stop only
 while its own domain's reset is asserted.
 
-After ``rst_n`` rises, the first sample or spectrum beat that a lane accepts
-is one sampled at the third rising edge of ``clk`` or later. Beats in the
-first two cycles are ignored. An APB access to the ``clk`` domain that starts
+After ``rst_n`` rises, the first sample beat that a lane accepts is one
+sampled at the third rising edge of ``clk`` or later, and the first spectrum
+beat one sampled at the sixth or later. Earlier beats are ignored. An APB access to the ``clk`` domain that starts
 within 8 ``pclk`` cycles of ``rst_n`` rising may still end with
 ``apb_slverr``, and later ones complete normally.
 

@@ -363,6 +363,17 @@ to fall before it raises a new request, and the minimum ``presetn`` length
 covers the longest ``clk``-side access, so a stale acknowledge never completes
 a later transfer.
 
+On the ``clk`` side the bus command bank (address, data and direction)
+follows the held request while no access is in progress and holds from the
+issue until the request has fallen. It has no reset, so when the access is
+issued it already holds the request, and a reset that ends the handshake
+leaves it unchanged. The addressed block's answer is loaded into the response
+bank one cycle before the acknowledge rises. That bank has no reset either,
+because ``rst_n`` can clear the acknowledge after the APB side's synchronizer
+has already sampled it. The APB side then still ends the transfer with the
+block's own answer, and otherwise it sees the ``clk`` domain go into reset and
+ends the transfer with ``apb_slverr``.
+
 A sine table is read or written only while its lane's rotation is idle.
 Otherwise the access ends at once with ``apb_slverr``, so no transfer ever
 waits for spectrum traffic and the bridge never blocks.
@@ -381,7 +392,20 @@ The 16 macros take 8 x 0.1996 = 1.60 mm2. The BIST pins are tied off,
 ``A_DLY`` is tied to 1 and the bit masks are all ones. The wrappers hold
 ``A_MEN`` low while ``scan_en`` is 1, so shift data never writes a macro. Scan
 capture cycles can still write a table, which is why the tables must be
-reloaded after a scan test. The tables keep their contents through ``rst_n``.
+reloaded after a scan test.
+
+The tables keep their contents through ``rst_n``, so a reset must never move
+a table macro's inputs inside its setup or hold window (up to about 0.9 ns at
+the slow corner), or a cut write could store a wrong word at a wrong address.
+Every register that drives a table's enables, address or data through logic
+has no asynchronous reset. The bus command bank and the select have no reset
+at all. The lane's rotation enable, its spectrum input flags, the slope queue's
+pointers, the phase accumulator and, in revision B, the offset holders and
+tags are cleared synchronously by a copy of ``rst_n`` whose assertion each lane
+resynchronizes to ``clk`` in two stages. A table write is therefore done whole
+or not at all. The delay buffers need no such care, because the only frames
+that can read words written before a reset are the first ones after it, which
+carry ``frame_replay``.
 The macros' address and data inputs need 0.85 to 1.38 ns of hold at the slow
 corner, which hold repair meets with delay cells.
 

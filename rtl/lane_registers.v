@@ -6,6 +6,7 @@
 module lane_registers (
     input             clk,
     input             rst_n,
+    input             sync_rst_n,
     input             scan_en,
 
     input             bus_select,
@@ -52,6 +53,7 @@ module lane_registers (
     wire table_space = (bus_address[9:8] == 2'b01);
     wire register_listed = (bus_address <= USED_DELAY);
     wire write = bus_select & bus_write;
+    wire write_control = write & (bus_address == CONTROL);
     wire write_setting = write & (bus_address <= SHADOW_RATE);
     wire write_status = write & (bus_address == STATUS);
     wire write_defer = write & (bus_address == DEFER_COUNT);
@@ -59,7 +61,15 @@ module lane_registers (
 
     assign table_access = bus_select & table_space;
 
-    // Control and shadow bank, clocked only on a write to it
+    // Rotation enable, cleared at a clk edge because it opens the table to the bus
+    always @(posedge clk) begin
+        if (!sync_rst_n)
+            rotate_enable <= 1'b0;
+        else if (write_control)
+            rotate_enable <= bus_write_data[0];
+    end
+
+    // Shadow bank, clocked only on a write to it
     wire setting_clk;
 
     clock_gate setting_gate (
@@ -71,12 +81,9 @@ module lane_registers (
 
     always @(posedge setting_clk or negedge rst_n) begin
         if (!rst_n) begin
-            rotate_enable <= 1'b0;
             shadow_delay <= 32'd0;
             shadow_rate <= 32'd0;
         end else begin
-            if (bus_address == CONTROL)
-                rotate_enable <= bus_write_data[0];
             if (bus_address == SHADOW_DELAY)
                 shadow_delay <= bus_write_data;
             if (bus_address == SHADOW_RATE)

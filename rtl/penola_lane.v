@@ -49,6 +49,27 @@ module penola_lane (
         end
     end
 
+    // Reset asserted at a clk edge
+    // Registers that drive the sine-table macro take this copy of rst_n, so a reset never moves
+    // the macro's inputs inside its setup or hold window and a table write is done whole or not
+    // at all. The first stage is cleared by rst_n like any register of the lane, and the next two
+    // resynchronize its fall.
+    reg reset_capture;
+    reg reset_seen;
+    reg sync_rst_n;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_capture <= 1'b0;
+        else
+            reset_capture <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        reset_seen <= reset_capture;
+        sync_rst_n <= reset_seen;
+    end
+
     // Spectrum input register
     reg [31:0] channel_data;
     reg        channel_valid;
@@ -56,13 +77,18 @@ module penola_lane (
     reg        channel_replay;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             channel_data <= 32'd0;
+        else
+            channel_data <= spectrum_data;
+    end
+
+    always @(posedge clk) begin
+        if (!sync_rst_n) begin
             channel_valid <= 1'b0;
             channel_first <= 1'b0;
             channel_replay <= 1'b0;
         end else begin
-            channel_data <= spectrum_data;
             channel_valid <= spectrum_valid;
             channel_first <= spectrum_first;
             channel_replay <= spectrum_replay;
@@ -126,6 +152,7 @@ module penola_lane (
     slope_queue slopes (
         .clk            (clk),
         .rst_n          (rst_n),
+        .sync_rst_n     (sync_rst_n),
         .scan_en        (scan_en),
         .push           (slope_push),
         .push_value     (slope_value),
@@ -139,7 +166,7 @@ module penola_lane (
 
     phase_slope phase (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .sync_rst_n    (sync_rst_n),
         .channel_take  (channel_take),
         .channel_first (channel_first),
         .head_value    (head_value),
@@ -166,6 +193,7 @@ module penola_lane (
     rotator rotation (
         .clk            (clk),
         .rst_n          (rst_n),
+        .sync_rst_n     (sync_rst_n),
         .channel_take   (channel_take),
         .channel_first  (channel_first),
         .channel_replay (channel_replay),
@@ -184,6 +212,7 @@ module penola_lane (
     lane_registers registers (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .sync_rst_n            (sync_rst_n),
         .scan_en               (scan_en),
         .bus_select            (bus_select),
         .bus_write             (bus_write),

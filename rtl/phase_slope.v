@@ -1,7 +1,7 @@
 // Channel phase of a spectrum, acc(c) = c * slope mod 2^32.
 module phase_slope (
     input         clk,
-    input         rst_n,
+    input         sync_rst_n,
     input         channel_take,
     input         channel_first,
     input  [31:0] head_value,
@@ -14,8 +14,9 @@ module phase_slope (
     // Channel 0 has phase 0, so the accumulator always holds the next channel's phase
     assign phase_index = channel_first ? 10'd0 : phase_next[31:22];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Cleared at a clk edge, because the phase addresses the table
+    always @(posedge clk) begin
+        if (!sync_rst_n) begin
             slope <= 32'd0;
             phase_next <= 32'd0;
         end else if (channel_take) begin

@@ -103,35 +103,28 @@ module register_bridge #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : select
             localparam [3:0] LANE_BLOCK = lane + 1;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    bus_select[lane] <= 1'b0;
-                else
-                    bus_select[lane] <= issue & (block == LANE_BLOCK);
-            end
+            always @(posedge clk)
+                bus_select[lane] <= issue & (block == LANE_BLOCK);
         end
     endgenerate
 
-    // Bus command bank, clocked only at an issue
+    // Bus command bank
+    // It follows the held request until an access is issued and then holds, with no reset, so
+    // it already holds the request when the access is issued. A reset that cuts the handshake can
+    // then reopen its clock gate mid-cycle without changing it.
     wire command_clk;
 
     clock_gate command_gate (
         .clk       (clk),
-        .enable    (issue),
+        .enable    (~request_seen | (state == IDLE)),
         .scan_en   (scan_en),
         .gated_clk (command_clk)
     );
 
-    always @(posedge command_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bus_write <= 1'b0;
-            bus_address <= 10'd0;
-            bus_write_data <= 32'd0;
-        end else begin
-            bus_write <= request_write;
-            bus_address <= offset;
-            bus_write_data <= request_data;
-        end
+    always @(posedge command_clk) begin
+        bus_write <= request_write;
+        bus_address <= offset;
+        bus_write_data <= request_data;
     end
 
     // Block registers, answered with the same latency as a lane

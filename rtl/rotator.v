@@ -8,6 +8,7 @@
 module rotator (
     input             clk,
     input             rst_n,
+    input             sync_rst_n,
     input             channel_take,
     input             channel_first,
     input             channel_replay,
@@ -36,8 +37,9 @@ module rotator (
     assign lookup = output_now & rotate_now;
     assign rotation_idle = ~rotate_enable & ~(spectrum_open & spectrum_rotate);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The spectrum state drives the table's enables, so it is cleared at a clk edge
+    always @(posedge clk) begin
+        if (!sync_rst_n) begin
             spectrum_open <= 1'b0;
             spectrum_replay <= 1'b0;
             spectrum_rotate <= 1'b0;

@@ -5,6 +5,7 @@
 module slope_queue (
     input             clk,
     input             rst_n,
+    input             sync_rst_n,
     input             scan_en,
     input             push,
     input      [31:0] push_value,
@@ -57,9 +58,9 @@ module slope_queue (
         end
     endgenerate
 
-    // Pointers and occupancy
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Pointers and occupancy, cleared at a clk edge because they decide the table's lookups
+    always @(posedge clk) begin
+        if (!sync_rst_n) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             count <= 4'd0;
@@ -76,8 +77,8 @@ module slope_queue (
     end
 
     // Whether the spectrum now arriving found its slope
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk) begin
+        if (!sync_rst_n)
             spectrum_taken <= 1'b0;
         else if (channel_valid & channel_first)
             spectrum_taken <= ~empty;

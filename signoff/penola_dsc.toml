@@ -76,7 +76,7 @@ reason = "four-phase request and acknowledge of the register crossing, and the c
 scheme = "qualified"
 from = ["apb.request_address", "apb.request_data", "apb.request_write"]
 to = ["bridge.bus_address", "bridge.bus_select", "bridge.bus_write", "bridge.bus_write_data", "bridge.local_error_0", "bridge.local_valid_0"]
-reason = "address, data and direction are held unchanged while the request is up, and the core side takes them only once the synchronized request has risen"
+reason = "address, data and direction are held unchanged from before the request rises until the acknowledge has fallen. The core side's command bank follows them only while no access is in progress, so it already holds them when the synchronized request issues one, and a reset that ends the access leaves it unchanged"
 
 [[crossing]]
 scheme = "qualified"

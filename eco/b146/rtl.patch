@@ -351,7 +351,7 @@ diff -ruN a/rtl/frame_scheduler.v b/rtl/frame_scheduler.v
 diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
 --- a/rtl/slope_queue.v
 +++ b/rtl/slope_queue.v
-@@ -27,6 +27,7 @@
+@@ -28,6 +28,7 @@
      reg [2:0]          read_pointer;
      reg [3:0]          count;
      reg                spectrum_taken;
@@ -359,7 +359,7 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
  
      wire empty = (count == 4'd0);
      wire full = (count == DEPTH);
-@@ -34,7 +35,7 @@
+@@ -35,7 +36,7 @@
      wire store = push & (~full | pop);
  
      assign head_value = entries[32*read_pointer +: 32];
@@ -368,19 +368,20 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
      assign channel_take = channel_valid & (channel_first ? ~empty : spectrum_taken);
      assign event_drop = channel_valid & channel_first & empty;
      assign event_overflow = push & ~store;
-@@ -83,6 +84,22 @@
+@@ -87,6 +88,23 @@
          end
      end
  
 +    // Head entry's tag, held in a register so that the offset select at channel
 +    // 0 does not wait for the read pointer's decode. A push into the entry that
-+    // becomes the head is passed on at once.
++    // becomes the head is passed on at once. It addresses the table, so it is
++    // cleared at a clk edge.
 +    wire [2:0] read_pointer_next;
 +
 +    assign read_pointer_next = pop ? read_pointer + 3'd1 : read_pointer;
 +
-+    always @(posedge clk or negedge rst_n) begin
-+        if (!rst_n)
++    always @(posedge clk) begin
++        if (!sync_rst_n)
 +            head_tag_held <= 1'b0;
 +        else if (store & (write_pointer == read_pointer_next))
 +            head_tag_held <= push_tag;
@@ -389,5 +390,5 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
 +    end
 +
      // Whether the spectrum now arriving found its slope
-     always @(posedge clk or negedge rst_n) begin
-         if (!rst_n)
+     always @(posedge clk) begin
+         if (!sync_rst_n)

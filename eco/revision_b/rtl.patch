@@ -481,7 +481,7 @@ diff -ruN a/rtl/frame_scheduler.v b/rtl/frame_scheduler.v
 diff -ruN a/rtl/lane_registers.v b/rtl/lane_registers.v
 --- a/rtl/lane_registers.v
 +++ b/rtl/lane_registers.v
-@@ -23,12 +23,16 @@
+@@ -24,12 +24,16 @@
      output reg        rotate_enable,
      output reg [31:0] shadow_delay,
      output reg [31:0] shadow_rate,
@@ -498,16 +498,16 @@ diff -ruN a/rtl/lane_registers.v b/rtl/lane_registers.v
      input             event_defer,
      input             event_drop,
      input             event_queue_overflow,
-@@ -53,6 +57,8 @@
-     wire register_listed = (bus_address <= USED_DELAY);
+@@ -55,6 +59,8 @@
      wire write = bus_select & bus_write;
+     wire write_control = write & (bus_address == CONTROL);
      wire write_setting = write & (bus_address <= SHADOW_RATE);
 +    wire write_accel = write & (bus_address == ACCEL);
 +    wire write_offset = write & (bus_address == PHASE_OFFSET);
      wire write_status = write & (bus_address == STATUS);
      wire write_defer = write & (bus_address == DEFER_COUNT);
      wire write_drop = write & (bus_address == DROP_COUNT);
-@@ -84,15 +90,48 @@
+@@ -91,15 +97,48 @@
          end
      end
  
@@ -560,7 +560,7 @@ diff -ruN a/rtl/lane_registers.v b/rtl/lane_registers.v
          else
              status <= (status & ~status_clear) | status_events;
      end
-@@ -126,14 +165,14 @@
+@@ -133,14 +172,14 @@
              CONTROL:      read_value = {31'd0, rotate_enable};
              SHADOW_DELAY: read_value = shadow_delay;
              SHADOW_RATE:  read_value = shadow_rate;
@@ -581,7 +581,7 @@ diff -ruN a/rtl/lane_registers.v b/rtl/lane_registers.v
 diff -ruN a/rtl/penola_lane.v b/rtl/penola_lane.v
 --- a/rtl/penola_lane.v
 +++ b/rtl/penola_lane.v
-@@ -72,45 +72,62 @@
+@@ -98,45 +98,62 @@
      // Delay path
      wire [31:0] shadow_delay;
      wire [31:0] shadow_rate;
@@ -667,7 +667,7 @@ diff -ruN a/rtl/penola_lane.v b/rtl/penola_lane.v
      wire        event_drop;
      wire        event_queue_overflow;
      wire [9:0]  phase_index;
-@@ -129,10 +146,12 @@
+@@ -156,10 +173,12 @@
          .scan_en        (scan_en),
          .push           (slope_push),
          .push_value     (slope_value),
@@ -680,10 +680,10 @@ diff -ruN a/rtl/penola_lane.v b/rtl/penola_lane.v
          .event_drop     (event_drop),
          .event_overflow (event_queue_overflow)
      );
-@@ -140,9 +159,14 @@
+@@ -167,9 +186,14 @@
      phase_slope phase (
          .clk           (clk),
-         .rst_n         (rst_n),
+         .sync_rst_n    (sync_rst_n),
 +        .scan_en       (scan_en),
 +        .offset_write  (offset_write),
 +        .offset_holder (offset_holder),
@@ -695,7 +695,7 @@ diff -ruN a/rtl/penola_lane.v b/rtl/penola_lane.v
          .phase_index   (phase_index)
      );
  
-@@ -198,11 +222,15 @@
+@@ -227,11 +251,15 @@
          .rotate_enable         (rotate_enable),
          .shadow_delay          (shadow_delay),
          .shadow_rate           (shadow_rate),
@@ -714,7 +714,7 @@ diff -ruN a/rtl/penola_lane.v b/rtl/penola_lane.v
 diff -ruN a/rtl/phase_slope.v b/rtl/phase_slope.v
 --- a/rtl/phase_slope.v
 +++ b/rtl/phase_slope.v
-@@ -1,30 +1,74 @@
+@@ -1,18 +1,66 @@
 -// Channel phase of a spectrum, acc(c) = c * slope mod 2^32.
 +// Channel phase of a spectrum, acc(c) = (offset + c * slope) mod 2^32.
 +// The offset comes from one of two holders, chosen by the tag queued with the
@@ -722,7 +722,7 @@ diff -ruN a/rtl/phase_slope.v b/rtl/phase_slope.v
 +// not select, so spectra of earlier frames keep theirs.
  module phase_slope (
      input         clk,
-     input         rst_n,
+     input         sync_rst_n,
 +    input         scan_en,
 +    input         offset_write,
 +    input         offset_holder,
@@ -742,32 +742,33 @@ diff -ruN a/rtl/phase_slope.v b/rtl/phase_slope.v
 -    // Channel 0 has phase 0, so the accumulator always holds the next channel's phase
 -    assign phase_index = channel_first ? 10'd0 : phase_next[31:22];
 +    // Offset holders, each clocked only when a switch writes it
++    // They address the table, so they are cleared at a clk edge, with the gates opened for it.
 +    wire offset_0_clk;
 +    wire offset_1_clk;
 +
 +    clock_gate offset_0_gate (
 +        .clk       (clk),
-+        .enable    (offset_write & ~offset_holder),
++        .enable    ((offset_write & ~offset_holder) | ~sync_rst_n),
 +        .scan_en   (scan_en),
 +        .gated_clk (offset_0_clk)
 +    );
 +
 +    clock_gate offset_1_gate (
 +        .clk       (clk),
-+        .enable    (offset_write & offset_holder),
++        .enable    ((offset_write & offset_holder) | ~sync_rst_n),
 +        .scan_en   (scan_en),
 +        .gated_clk (offset_1_clk)
 +    );
 +
-+    always @(posedge offset_0_clk or negedge rst_n) begin
-+        if (!rst_n)
++    always @(posedge offset_0_clk) begin
++        if (!sync_rst_n)
 +            offset_0 <= 32'd0;
 +        else
 +            offset_0 <= offset_value;
 +    end
 +
-+    always @(posedge offset_1_clk or negedge rst_n) begin
-+        if (!rst_n)
++    always @(posedge offset_1_clk) begin
++        if (!sync_rst_n)
 +            offset_1 <= 32'd0;
 +        else
 +            offset_1 <= offset_value;
@@ -781,8 +782,9 @@ diff -ruN a/rtl/phase_slope.v b/rtl/phase_slope.v
 +
 +    assign phase_index = phase_now[31:22];
  
-     always @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
+     // Cleared at a clk edge, because the phase addresses the table
+     always @(posedge clk) begin
+@@ -20,12 +68,9 @@
              slope <= 32'd0;
              phase_next <= 32'd0;
          end else if (channel_take) begin
@@ -800,7 +802,7 @@ diff -ruN a/rtl/phase_slope.v b/rtl/phase_slope.v
 diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
 --- a/rtl/slope_queue.v
 +++ b/rtl/slope_queue.v
-@@ -1,17 +1,20 @@
+@@ -1,7 +1,8 @@
  // Phase slopes of the frames sent, waiting for their spectra.
 -// A slope is pushed for every frame sent and popped by the spectrum_first of
 -// its spectrum. A spectrum that finds the queue empty is not taken, and none of
@@ -812,6 +814,7 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
  module slope_queue (
      input             clk,
      input             rst_n,
+@@ -9,10 +10,12 @@
      input             scan_en,
      input             push,
      input      [31:0] push_value,
@@ -824,7 +827,7 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
      output            event_drop,
      output            event_overflow
  );
-@@ -19,6 +22,7 @@
+@@ -20,6 +23,7 @@
      localparam DEPTH = 8;
  
      reg [32*DEPTH-1:0] entries;
@@ -832,7 +835,7 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
      reg [2:0]          write_pointer;
      reg [2:0]          read_pointer;
      reg [3:0]          count;
-@@ -30,6 +34,7 @@
+@@ -31,6 +35,7 @@
      wire store = push & (~full | pop);
  
      assign head_value = entries[32*read_pointer +: 32];
@@ -840,19 +843,16 @@ diff -ruN a/rtl/slope_queue.v b/rtl/slope_queue.v
      assign channel_take = channel_valid & (channel_first ? ~empty : spectrum_taken);
      assign event_drop = channel_valid & channel_first & empty;
      assign event_overflow = push & ~store;
-@@ -49,10 +54,13 @@
-     generate
-         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : slot
-             always @(posedge entry_clk or negedge rst_n) begin
--                if (!rst_n)
-+                if (!rst_n) begin
-                     entries[32*entry +: 32] <= 32'd0;
--                else if (write_pointer == entry)
-+                    tags[entry] <= 1'b0;
-+                end else if (write_pointer == entry) begin
+@@ -55,6 +60,12 @@
+                 else if (write_pointer == entry)
                      entries[32*entry +: 32] <= push_value;
-+                    tags[entry] <= push_tag;
-+                end
              end
++
++            // A tag selects the table's address, so it has no reset. It is read only once written.
++            always @(posedge entry_clk) begin
++                if (write_pointer == entry)
++                    tags[entry] <= push_tag;
++            end
          end
      endgenerate
+ 
