@@ -298,7 +298,7 @@ diff -ruN a/rtl/delay_model.v b/rtl/delay_model.v
 +
 +    advance_when_ready : assert property (@(posedge clk) advance_next |-> ready);
 +
-+    advance_follows : assert property (@(posedge clk) advance_next |=> advance);
++    advance_follows : assert property (@(posedge clk) disable iff (!rst_n) advance_next |=> advance);
  
      // M clamped to 0.0 to 512.0 and truncated to UQ10.22
      wire clamp_zero;
