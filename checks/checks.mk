@@ -110,7 +110,7 @@ check-negative:
 	$(call expect,gate_supply,FAIL,FAIL  supply VDD is not in one piece,$(call GATE_RUN,gate_good,/dev/null))
 	$(call expect,gate_parasitics,FAIL,FAIL  cannot read the parasitics,$(call GATE_RUN,gate_good,/dev/null))
 	$(call expect,gate_listed,FAIL,OPEN  worst setup slack -0.120 ns (listed in signoff/pending as flow_setup_slack),$(call GATE_RUN,gate_bad,$(CASES)/gate_pending))
-	$(call expect,reset_tree_good,PASS,RESET TREE PASS,$(call RESET_TREE_RUN,reset_tree_good.def))
+	$(call expect,reset_tree_good,PASS,0 other pins and 1 registers without reset,$(call RESET_TREE_RUN,reset_tree_good.def))
 	$(call expect,reset_tree_uneven,FAIL,FAIL  levels: 2 to 3 buffers from the bypass to a sink,$(call RESET_TREE_RUN,reset_tree_uneven.def))
 	$(call expect,reset_tree_fanout,FAIL,reset_tree_leaf_6_out drives 9 pins,$(call RESET_TREE_RUN,reset_tree_fanout.def))
 	$(call expect,reset_tree_unreached,FAIL,FAIL  reach: 24 of 25 reset pins of clk through the tree,$(call RESET_TREE_RUN,reset_tree_unreached.def))

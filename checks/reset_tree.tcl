@@ -148,11 +148,26 @@ while {[llength $pending]} {
         }
     }
 }
+# Registers without a reset have RESET_B tied high and are no sinks
+proc tied_high {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set expected 0
+set unreset 0
 set missing {}
 dict for {inst _} $clocked {
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [string first $synchronizer [$inst getName]] == 0} continue
+    if {[tied_high $reset]} {
+        incr unreset
+        continue
+    }
     incr expected
     if {![dict exists $sinks $reset]} { lappend missing "[$inst getName]/RESET_B" }
 }
@@ -169,7 +184,7 @@ foreach {kind names} [list "not reached through the tree" $missing "on the tree 
 }
 report_line [expr {[llength $missing] + [llength $strangers] + [llength $others] ? "FAIL" : "PASS"}] \
     "reach: [expr {$expected - [llength $missing]}] of $expected reset pins of clk through the tree,\
-    [llength $strangers] of other clocks, [llength $others] other pins"
+    [llength $strangers] of other clocks, [llength $others] other pins and $unreset registers without reset"
 
 # Levels
 set depths [dict create]

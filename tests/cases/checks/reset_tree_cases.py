@@ -66,6 +66,11 @@ def build(variant):
         if variant == 'unreached' and reg == 'lane[0].lane_unit.delay.state[3]$_DFF_PP0_':
             net = 'rst_n'
         con(net, reg, 'RESET_B')
+    # register of clk without a reset
+    add('tie_high_cell', 'sg13g2_tiehi', 580, 120)
+    con('tie_high', 'tie_high_cell', 'L_HI')
+    add('lane[0].lane_unit.sync_rst_n$_DFF_P_', 'sg13g2_sdfrbpq_1', 600, 120)
+    con('clk', 'lane[0].lane_unit.sync_rst_n$_DFF_P_', 'CLK'); con('tie_high', 'lane[0].lane_unit.sync_rst_n$_DFF_P_', 'RESET_B')
     # register of the APB clock
     add('bridge.ready$_DFF_PP0_', 'sg13g2_sdfrbpq_1', 100, 140)
     con('pclk', 'bridge.ready$_DFF_PP0_', 'CLK'); con('presetn', 'bridge.ready$_DFF_PP0_', 'RESET_B')
