@@ -26,6 +26,9 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 KLAYOUT ?= klayout
 GDS_RUN = $(KLAYOUT) -zz -r
 
+# RTL elaboration for the structural checks
+YOSYS ?= yosys
+
 # Simulation and equivalence
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
