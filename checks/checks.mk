@@ -1,4 +1,5 @@
-# Own checks: floorplan and scan plan of the placed design, utilization, scan shift, reset X
+# Own checks: floorplan and scan plan of the placed design, utilization, scan shift, reset X, and
+# the registers that drive the sine tables
 
 DESIGN ?= penola_dsc
 FLOW_BUILD ?= build/$(DESIGN)
@@ -24,8 +25,8 @@ define layout_check
 	grep -v '^\[INFO' $(CHECK_BUILD)/$(3).log; exit $$status
 endef
 
-.PHONY: checks check-floorplan check-utilization check-scan-shift check-xprop check-negative flow-gate
-checks: check-floorplan check-utilization check-scan-shift check-xprop
+.PHONY: checks check-floorplan check-utilization check-scan-shift check-xprop check-table-inputs check-negative flow-gate
+checks: check-floorplan check-utilization check-scan-shift check-xprop check-table-inputs
 
 # BEFORE_STITCHING=1 lets a stage ahead of scan stitching pass without chains.
 check-floorplan:
@@ -39,6 +40,13 @@ check-scan-shift: $(filter $(CHECK_BUILD)/%,$(CHECK_NETLIST))
 
 check-xprop: $(filter $(CHECK_BUILD)/%,$(XPROP_NETLIST))
 	$(CHECK_PYTHON) checks/xprop.py --netlist $(XPROP_NETLIST) --build $(CHECK_BUILD)/xprop
+
+# Sine-table inputs on the elaborated RTL, ahead of synthesis
+TABLE_FILES ?= rtl/files.f
+TABLE_CHECK = $(CHECK_PYTHON) checks/table_inputs.py --yosys $(YOSYS)
+
+check-table-inputs:
+	$(TABLE_CHECK) -f $(TABLE_FILES) --build $(CHECK_BUILD)/table_inputs
 
 # Netlist of a saved stage, for the simulations ahead of routing:
 # make check-scan-shift CHECK_NETLIST=build/checks/penola_dsc/3_place.v
@@ -71,6 +79,7 @@ SAME_DIGEST_RUN = $(CHECK_PYTHON) checks/same_layout.py --design $(CASES)/$(1) -
 	&& $(CHECK_PYTHON) checks/same_layout.py --reference $(NEGATIVE)/$(basename $(1)).digest --design $(CASES)/$(2)
 SCAN_RUN = $(CHECK_PYTHON) checks/scan_shift.py --chains 2 --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
 XPROP_RUN = $(CHECK_PYTHON) checks/xprop.py --netlist $(CASES)/$(1) --build $(NEGATIVE)/$(basename $(1))
+TABLE_RUN = $(TABLE_CHECK) --top $(basename $(1)) --build $(NEGATIVE)/$(basename $(1)) $(CASES)/$(1)
 RESET_TREE_RUN = CHECK_ARGS="-def $(CASES)/$(1) $(2)" $(CHECK_OPENROAD) checks/reset_tree.tcl
 # The reset tree cases are timed on the flow's cell library: the uneven skew case reads 0.650 ns on
 # the kit's revision 0.1.4 (0.649 ns on the platform's revision 0.1.3, release 1.2).
@@ -105,6 +114,8 @@ check-negative:
 	$(call expect,scan_sram_enabled,FAIL,A_MEN of lane[0].u_lane.u_sine_table.u_macro is 1,$(call SCAN_RUN,scan_sram_enabled.v))
 	$(call expect,xprop_good,PASS,XPROP PASS,$(call XPROP_RUN,xprop_good.v))
 	$(call expect,xprop_unreset,FAIL,frame_replay = x,$(call XPROP_RUN,xprop_unreset.v))
+	$(call expect,table_inputs_good,PASS,memory: 6 registers (44 bits) in the input cone$(comma) 0 with,$(call TABLE_RUN,table_inputs_good.v))
+	$(call expect,table_inputs_async_address,FAIL,address_held (reset rst_n$(comma) active low),$(call TABLE_RUN,table_inputs_async_address.v))
 	$(call expect,gate_slack,FAIL,FAIL  worst setup slack -0.120 ns,$(call GATE_RUN,gate_bad,/dev/null))
 	$(call expect,gate_markers,FAIL,FAIL  router markers after detailed routing: 1,$(call GATE_RUN,gate_bad,/dev/null))
 	$(call expect,gate_supply,FAIL,FAIL  supply VDD is not in one piece,$(call GATE_RUN,gate_good,/dev/null))
