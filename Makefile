@@ -40,7 +40,7 @@ signoff-early: place
 # Each revision's part runs in order, and the three run side by side at a pinned thread count, each
 # with its log in build/ci.
 CI_THREADS ?= 4
-CI_A = model-test proofs-a signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop check-reset-tree
+CI_A = model-test proofs-a check-table-inputs signoff-function gds flow-gate equiv signoff-early check-floorplan check-same-layout-a check-negative check-scan-shift check-xprop check-reset-tree
 .PHONY: ci ci-a ci-part-a ci-part-b ci-part-b146
 ci: rev-b146-source
 	@mkdir -p build/ci
@@ -72,11 +72,11 @@ power-sources: gds
 # side by side.
 HANDOFF_JOBS ?= 4
 SIGNOFF_CHECKS_A = proofs-a flow-gate equiv check-floorplan check-same-layout-a check-utilization check-scan-shift \
-	check-xprop check-negative check-reset-tree
+	check-xprop check-negative check-reset-tree check-table-inputs
 SIGNOFF_CHECKS_B = proofs-b flow-gate-b equiv-b check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b \
-	check-xprop-b check-reset-tree-b
+	check-xprop-b check-reset-tree-b check-table-inputs-b
 SIGNOFF_CHECKS_B146 = proofs-b146 flow-gate-b146 equiv-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
-	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146
+	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 check-table-inputs-b146
 # The sequence of sign-off runs and own checks is a script of its own, so that 'make -n signoff'
 # prints it and starts nothing (make runs every recipe line that names $(MAKE), even under -n).
 signoff: gds gds-b gds-b146 power-sources

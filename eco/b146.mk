@@ -14,7 +14,8 @@ GRADE_VARIANT_FILES = flow/penola_dsc/b146.tcl flow/penola_dsc/lane7_north_band.
 
 .PHONY: rev-b146-source bench-b146 bench-4state-b146 model-test-b146 synth-b146 place-b146 cts-b146 grt-b146 \
 	gds-b146 flow-gate-b146 equiv-b146 check-same-layout-b146 check-utilization-b146 check-floorplan-b146 \
-	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 signoff-function-b146 signoff-early-b146 ci-b146
+	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146 check-table-inputs-b146 signoff-function-b146 \
+	signoff-early-b146 ci-b146
 
 # Patched copy of revision B's copy, made afresh and copied over by content like revision B's
 rev-b146-source: rev-b-source
@@ -67,7 +68,8 @@ equiv-b146: rev-b146-source
 	$(MAKE) --no-print-directory equiv FLOW_BUILD=$(GRADE_FLOW) EQUIV_BUILD=build/equiv_b146 EQUIV_RTL="$(GRADE_FILES)"
 
 # Own checks: macros and grid as revision A has them, utilization under 65%, floorplan and scan
-# plan, scan shift, reset X, and the reset tree's levels and skew between columns
+# plan, scan shift, reset X, the reset tree's levels and skew between columns, and the registers
+# that drive the sine tables
 check-same-layout-b146:
 	python3 checks/same_layout.py --reference $(FLOW_BUILD)/6_final.def --design $(GRADE_FLOW)/6_final.def
 
@@ -86,6 +88,9 @@ check-xprop-b146:
 check-reset-tree-b146:
 	$(MAKE) --no-print-directory check-reset-tree FLOW_BUILD=$(GRADE_FLOW) CHECK_BUILD=build/checks_b146 FLOW_VARIANT=b146
 
+check-table-inputs-b146: rev-b146-source
+	$(MAKE) --no-print-directory check-table-inputs TABLE_FILES=$(GRADE)/files.f CHECK_BUILD=build/checks_b146
+
 # Sign-off checks that need only the sources, and the early sign-off
 signoff-function-b146: rev-b146-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function_b146
@@ -94,8 +99,8 @@ signoff-early-b146: place-b146
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b146
 
 # The grade's part of the landing check, in this order
-CI_B146 = model-test-b146 proofs-b146 signoff-function-b146 gds-b146 flow-gate-b146 equiv-b146 signoff-early-b146 \
-	check-floorplan-b146 check-same-layout-b146 check-utilization-b146 check-scan-shift-b146 check-xprop-b146 \
-	check-reset-tree-b146
+CI_B146 = model-test-b146 proofs-b146 check-table-inputs-b146 signoff-function-b146 gds-b146 flow-gate-b146 \
+	equiv-b146 signoff-early-b146 check-floorplan-b146 check-same-layout-b146 check-utilization-b146 \
+	check-scan-shift-b146 check-xprop-b146 check-reset-tree-b146
 ci-b146:
 	$(MAKE) --no-print-directory -j1 $(CI_B146)

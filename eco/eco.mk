@@ -11,7 +11,7 @@ REVB_FILES = $(shell sed 's#^#$(REVB_SRC)/#' $(REVB_SRC)/rtl/files.f)
 
 .PHONY: rev-b-source bench-b bench-4state-b model-test-b synth-b place-b gds-b flow-gate-b equiv-b \
 	check-same-layout check-utilization-b check-floorplan-b check-scan-shift-b check-xprop-b check-reset-tree-b \
-	signoff-function-b signoff-early-b ci-b
+	check-table-inputs-b signoff-function-b signoff-early-b ci-b
 
 # Patched copy. It is made afresh in a scratch folder and copied over by content, so an unchanged
 # file keeps its date and nothing downstream is redone. Scratch names are unique, because the
@@ -63,7 +63,8 @@ equiv-b: rev-b-source
 	$(MAKE) --no-print-directory equiv FLOW_BUILD=$(REVB_FLOW) EQUIV_BUILD=build/equiv_b EQUIV_RTL="$(REVB_FILES)"
 
 # Own checks of revision B: macros and grid as revision A has them, utilization under the
-# specification's 65%, floorplan and scan plan, scan shift and reset X on B's netlist
+# specification's 65%, floorplan and scan plan, scan shift and reset X on B's netlist, and the
+# registers that drive the sine tables on B's RTL
 check-same-layout:
 	python3 checks/same_layout.py --reference $(FLOW_BUILD)/6_final.def --design $(REVB_FLOW)/6_final.def
 
@@ -82,6 +83,9 @@ check-xprop-b:
 check-reset-tree-b:
 	$(MAKE) --no-print-directory check-reset-tree FLOW_BUILD=$(REVB_FLOW) CHECK_BUILD=build/checks_b
 
+check-table-inputs-b: rev-b-source
+	$(MAKE) --no-print-directory check-table-inputs TABLE_FILES=$(REVB)/files.f CHECK_BUILD=build/checks_b
+
 # Sign-off checks of revision B that need only the sources, and its early sign-off
 signoff-function-b: rev-b-source
 	signoff run $(REVB_CONFIG) --only lock,design,bench,coverage,mutants $(SIGNOFF_J) --out build/signoff_function_b
@@ -90,7 +94,7 @@ signoff-early-b: place-b
 	signoff run $(REVB_CONFIG) --early $(REVB_FLOW)/3_place.def $(SIGNOFF_J) --out build/signoff_early_b
 
 # Revision B's part of the landing check, in this order
-CI_B = model-test-b proofs-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b check-floorplan-b \
-	check-same-layout check-utilization-b check-scan-shift-b check-xprop-b check-reset-tree-b
+CI_B = model-test-b proofs-b check-table-inputs-b signoff-function-b gds-b flow-gate-b equiv-b signoff-early-b \
+	check-floorplan-b check-same-layout check-utilization-b check-scan-shift-b check-xprop-b check-reset-tree-b
 ci-b:
 	$(MAKE) --no-print-directory -j1 $(CI_B)
