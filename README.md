@@ -92,8 +92,10 @@ the sign-off command's early check on the placed design, and the project's
 own checks of the floorplan, scan shift and reset X. For revision B it also
 holds macros, outline and every supply shape to revision A's routed layout
 and its utilization to 65%, and the grade's the same. In every design it checks the core reset tree and
-runs the mutant proofs, and it holds revision A to a digest of its release
-1.1 layout. The own checks' bad inputs are run once.
+runs the mutant proofs, and checks on the RTL that no register with an
+asynchronous set or reset drives a sine-table macro's inputs through logic
+alone. It holds revision A to a digest of its release 1.1 layout. The own
+checks' bad inputs are run once.
 
 Other targets: `make bench` and `make bench-4state` (testbench),
 `make model` (Murphi models of the frame scheduler, outside CI), `make synth`
