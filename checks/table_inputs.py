@@ -134,6 +134,11 @@ def elaborate(yosys, sources, top, build):
 class Design:
     def __init__(self, module):
         self.cells = module["cells"]
+        self.ports = {}
+        for name, port in module["ports"].items():
+            if port["direction"] == "input":
+                for bit in port["bits"]:
+                    self.ports[bit] = name
         self.drivers = {}
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
@@ -216,7 +221,7 @@ class Design:
         raise ValueError("cannot trace through a cell of type %s" % kind)
 
     def cone(self, macro):
-        """Registers (with the bits in the cone) whose outputs reach the macro's inputs through logic alone."""
+        """Registers (with the bits in the cone) and ports that reach the macro's inputs through logic alone."""
         cell = self.cells[macro]
         stack = []
         for port, bits in cell["connections"].items():
@@ -225,12 +230,15 @@ class Design:
         # The cone is taken without the functional mode's constants (scan_en and test_mode at 0), which
         # could only take registers out of it.
         registers = {}
+        ports = set()
         seen = set()
         while stack:
             bit = stack.pop()
             if not isinstance(bit, int) or bit in seen:
                 continue
             seen.add(bit)
+            if bit in self.ports:
+                ports.add(self.ports[bit])
             if bit not in self.drivers:
                 continue
             name, port, index = self.drivers[bit]
@@ -246,7 +254,7 @@ class Design:
                     stack += self.fan_in(driver, port, index)
                 except ValueError as error:
                     raise ValueError("%s (%s, in the cone of %s)" % (error, name, macro))
-        return registers
+        return registers, sorted(ports)
 
     def asynchronous_controls(self, name, indices):
         """Set and reset nets of the register's bits in the cone that are not tied inactive."""
@@ -303,7 +311,7 @@ def main():
         offending = set()
         empty = []
         for macro in macros:
-            registers = design.cone(macro)
+            registers, ports = design.cone(macro)
             found = []
             for name in sorted(registers, key=design.register_name):
                 controls = design.asynchronous_controls(name, registers[name])
@@ -311,8 +319,9 @@ def main():
                     found.append((design.register_name(name), controls))
                     offending.add(name)
             bits = sum(len(indices) for indices in registers.values())
-            print("%s: %s (%s) in the input cone, %d with an asynchronous set or reset" % (
-                macro, count(len(registers), "register"), count(bits, "bit"), len(found)))
+            print("%s: %s (%s) in the input cone, %d with an asynchronous set or reset; ports %s" % (
+                macro, count(len(registers), "register"), count(bits, "bit"), len(found),
+                ", ".join(ports) if ports else "none"))
             for register, controls in found:
                 print("  %s (%s)" % (register, "; ".join(controls)))
             if not registers:
