@@ -318,6 +318,10 @@ module penola_dsc_tb;
   bit      iv_sure [LANES][2];
   int      iv_w [LANES];
 
+  // Channels at table index 512 on one lane, driven to full scale
+  int      wrap_lane = -1;
+  int      wrap_checked = 0;
+
   // Register model
   bit [31:0] tbl [LANES][256];
   bit      tbl_known [LANES][256];
@@ -471,6 +475,12 @@ module penola_dsc_tb;
     re = (xr * c + xi * s + 16384) >>> 15;
     im = (xi * c - xr * s + 16384) >>> 15;
     return {sat16(im), sat16(re)};
+  endfunction
+
+  function automatic bit [9:0] table_index(int n, int ch);
+    bit [31:0] acc;
+    acc = 32'(longint'(ch) * longint'(sp_slope[n]));
+    return acc[31:22];
   endfunction
 
   function automatic bit [31:0] table_word(int i, bit perturb);
@@ -1115,6 +1125,8 @@ module penola_dsc_tb;
         ex_rot[n][e] = rotate(n, data, sp_slope[n], c);
         quadrant = 32'(longint'(c) * longint'(sp_slope[n]));
         quad_count[n][quadrant[31:30]] = quad_count[n][quadrant[31:30]] + 1;
+        if (data == 32'h8000_8000 && quadrant[31:22] == 10'd512 && tbl[n][0] == 32'hFE01_FE01)
+          wrap_checked = wrap_checked + 1;
         if (!tbl_known[n][0])
           fail($sformatf("lane %0d: bench enabled rotation with an unknown table", n));
       end else begin
@@ -1380,6 +1392,8 @@ module penola_dsc_tb;
         f = (fb_ch[n] == 0);
         rp = fb_rep[n];
         d = channel_value(n);
+        if (n == wrap_lane && !f && sp_active[n] && !sp_drop[n] && !sp_rep[n] && table_index(n, sp_ch[n]) == 10'd512)
+          d = 32'h8000_8000;
         fb_ch[n] = fb_ch[n] + 1;
         if (fb_ch[n] == 256)
           fb_active[n] = 1'b0;
@@ -2603,8 +2617,15 @@ module penola_dsc_tb;
     valid_mode = 1;
     for (int n = 0; n < lanes_n; n++) begin
       load_table(n, 1'b0);
+      if (n == 0)
+        wr32(lane_addr(0, O_TABLE), 32'hFE01_FE01);
       set_rotation(n, 1'b1);
     end
+
+    // Lane 0's word 0 holds 65,025 in both halves. Its frames deferred from delay 2 to 512 have the
+    // slope 0xFF00_0000, so channel 128 lands on table index 512, where c = s = -65,025. The bench
+    // drives that channel with -32768 - j32768, whose real part must saturate to 0x7FFF.
+    wrap_lane = 0;
 
     // a small step 1, 2, 3, 8 or 13 frames before a large one: up to 512 on lanes 0 to 3, the
     // 99.995 case on lanes 4 and 5, up on lane 6 and down on lane 7
@@ -2643,6 +2664,7 @@ module penola_dsc_tb;
     drain();
     quiet_check();
     require(defers_forced > 0, "a step deferred outside the tolerance band");
+    require(wrap_checked > 0, "a full-scale channel at table index 512 with word 0 above 1.0");
     for (int n = 0; n < lanes_n; n++)
       require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
 

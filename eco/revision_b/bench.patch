@@ -93,7 +93,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    int      sq_head [LANES];
    int      sq_cnt [LANES];
  
-@@ -323,6 +348,8 @@
+@@ -327,6 +352,8 @@
    bit      tbl_known [LANES][256];
    bit [31:0] sh_delay [LANES];
    bit [31:0] sh_rate [LANES];
@@ -102,7 +102,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    bit      ctrl [LANES];
    bit      ctrl_prev [LANES];
    longint  ctrl_ts [LANES];
-@@ -372,6 +399,8 @@
+@@ -376,6 +403,8 @@
    int      races_seen = 0;
    int      quad_count [LANES][4];
    int      apb_count = 0;
@@ -111,7 +111,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
    // ---------------------------------------------------------------
    // Utilities
-@@ -450,12 +479,12 @@
+@@ -454,12 +483,12 @@
      return 16'(v);
    endfunction
  
@@ -126,7 +126,16 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      p = acc[31:22];
      w = tbl[n][p[7:0]];
      ct = longint'(w[15:0]);
-@@ -495,34 +524,65 @@
+@@ -479,7 +508,7 @@
+ 
+   function automatic bit [9:0] table_index(int n, int ch);
+     bit [31:0] acc;
+-    acc = 32'(longint'(ch) * longint'(sp_slope[n]));
++    acc = sp_offset[n] + 32'(longint'(ch) * longint'(sp_slope[n]));
+     return acc[31:22];
+   endfunction
+ 
+@@ -505,34 +534,65 @@
      return int'(m >>> 22);
    endfunction
  
@@ -213,7 +222,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    function automatic item_t mk_item(int k, int d, bit replay, bit normal, longint m);
      item_t it;
      it.index = k;
-@@ -530,10 +590,21 @@
+@@ -540,10 +600,21 @@
      it.replay = replay;
      it.normal = normal;
      it.m = m;
@@ -236,7 +245,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      int a;
      a = n_alt[n];
      if (a >= 4) begin
-@@ -576,10 +647,9 @@
+@@ -586,10 +657,9 @@
    task automatic apply_alt(int n, int a, longint t);
      mdl[n] = alt_mdl[n][a];
      d_prev[n] = alt_dused[n][a];
@@ -250,7 +259,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      if (alt_defer[n][a]) begin
        set_status(n, 2, t);
        defers_prev[n] = defers[n];
-@@ -607,7 +677,7 @@
+@@ -617,7 +687,7 @@
      model_t h [2];
      model_t r;
      int     nh, k, dn;
@@ -259,7 +268,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      longint need;
      item_t  items [4];
      k = next_k[n];
-@@ -619,6 +689,8 @@
+@@ -629,6 +699,8 @@
        h[1] = mdl[n];
        h[1].pend_d = pend_alt_d[n];
        h[1].pend_r = pend_alt_r[n];
@@ -268,7 +277,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        nh = 2;
      end
      n_alt[n] = 0;
-@@ -626,7 +698,7 @@
+@@ -636,7 +708,7 @@
        r = advance(h[i], k, sat);
        dn = floor_delay(r.m);
        if (dn == d_prev[n]) begin
@@ -277,7 +286,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          add_alt(n, items, 1, r, dn, 1'b0, sat);
        end else begin
          need = 2 * longint'(nb_acc) - (512 * longint'(k - 3) - longint'(dn));
-@@ -634,14 +706,14 @@
+@@ -644,14 +716,14 @@
            need_max = need;
          note($sformatf("lane %0d index %0d: step %0d to %0d, history need %0d", n, k, d_prev[n], dn, need));
          if (need <= HISTORY_LIMIT + HISTORY_BAND) begin
@@ -297,7 +306,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
            add_alt(n, items, 1, r, d_prev[n], 1'b1, sat);
          end
          if (need > HISTORY_LIMIT + HISTORY_BAND) begin
-@@ -722,6 +794,8 @@
+@@ -732,6 +804,8 @@
        iv_open[n][i] = 1'b0;
      sh_delay[n] = '0;
      sh_rate[n] = '0;
@@ -306,7 +315,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      ctrl[n] = 1'b0;
      ctrl_prev[n] = 1'b0;
    endtask
-@@ -820,6 +894,9 @@
+@@ -830,6 +904,9 @@
        note($sformatf("lane %0d: slope of frame %0d lost, queue full", n, it.index));
      end else begin
        sq_val[n][(sq_head[n] + sq_cnt[n]) & 15] = slope;
@@ -316,7 +325,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        sq_cnt[n] = sq_cnt[n] + 1;
      end
    endtask
-@@ -1086,6 +1163,14 @@
+@@ -1096,6 +1173,14 @@
        end else begin
          sp_drop[n] = 1'b0;
          sp_slope[n] = sq_val[n][sq_head[n]];
@@ -331,7 +340,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          sq_head[n] = (sq_head[n] + 1) & 15;
          sq_cnt[n] = sq_cnt[n] - 1;
        end
-@@ -1112,8 +1197,8 @@
+@@ -1122,8 +1207,8 @@
        ex_sid[n][e] = sp_sid[n];
        ex_index[n][e] = sp_index[n];
        if (sp_mask[n][sp_sid[n]][1]) begin
@@ -340,9 +349,9 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 +        ex_rot[n][e] = rotate(n, data, sp_slope[n], sp_offset[n], c);
 +        quadrant = sp_offset[n] + 32'(longint'(c) * longint'(sp_slope[n]));
          quad_count[n][quadrant[31:30]] = quad_count[n][quadrant[31:30]] + 1;
-         if (!tbl_known[n][0])
-           fail($sformatf("lane %0d: bench enabled rotation with an unknown table", n));
-@@ -1251,8 +1336,11 @@
+         if (data == 32'h8000_8000 && quadrant[31:22] == 10'd512 && tbl[n][0] == 32'hFE01_FE01)
+           wrap_checked = wrap_checked + 1;
+@@ -1263,8 +1348,11 @@
        mdl[n].pend_j = j;
        mdl[n].pend_d = longint'(sh_delay[n]);
        mdl[n].pend_r = longint'($signed(sh_rate[n]));
@@ -355,7 +364,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          fail($sformatf("lane %0d: bench issued an epoch with an unknown shadow register", n));
      end
      sw_j_prev = sw_j;
-@@ -1607,6 +1695,8 @@
+@@ -1621,6 +1709,8 @@
        K_CONTROL: return {31'b0, ctrl[n]};
        K_SHD: return sh_delay[n];
        K_SHR: return sh_rate[n];
@@ -364,7 +373,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_TABLE: return tbl[n][w];
        default: return '0;
      endcase
-@@ -1625,6 +1715,8 @@
+@@ -1639,6 +1729,8 @@
        end
        K_SHD: sh_delay[n] = v;
        K_SHR: sh_rate[n] = v;
@@ -373,7 +382,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_TABLE: begin
          tbl[n][w] = v;
          tbl_known[n][w] = 1'b1;
-@@ -1634,7 +1726,8 @@
+@@ -1648,7 +1740,8 @@
    endtask
  
    function automatic bit writable(int kind);
@@ -383,7 +392,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endfunction
  
    // Whether a read value agrees with the model, allowing for what may change during the transfer
-@@ -1643,7 +1736,8 @@
+@@ -1657,7 +1750,8 @@
      int lo, hi, idx;
      bit any;
      model_t ahead;
@@ -393,7 +402,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      exp = "";
      case (kind)
        K_ID: begin
-@@ -1681,17 +1775,13 @@
+@@ -1695,17 +1789,13 @@
            return 1'b1;
          return 1'b0;
        end
@@ -412,7 +421,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_ACTIVE: begin
          any = (n_alt[n] > 0 || pend_alt[n] || rst_rise_t >= ts - 300);
          exp = "M of a recent index";
-@@ -1709,12 +1799,13 @@
+@@ -1723,12 +1813,13 @@
        end
        K_STATUS: begin
          exp = $sformatf("%02x", st_bits[n]);
@@ -429,7 +438,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
              return 1'b0;
          end
          return 1'b1;
-@@ -1727,7 +1818,7 @@
+@@ -1741,7 +1832,7 @@
            return 1'b1;
          if (defers_t[n] >= ts - 300 && int'(d[15:0]) == defers_prev[n])
            return 1'b1;
@@ -438,7 +447,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        end
        K_DROP: begin
          exp = $sformatf("%0d", drops[n]);
-@@ -1766,16 +1857,27 @@
+@@ -1780,16 +1871,27 @@
      endcase
    endfunction
  
@@ -474,7 +483,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endfunction
  
    // One register access, checked against the model
-@@ -1942,21 +2044,26 @@
+@@ -1956,21 +2058,26 @@
        unk_b.delete(key);
      end
      case (kind)
@@ -503,7 +512,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
            if (v[b])
              st_bits[n][b] = 1'b0;
        end
-@@ -2223,6 +2330,8 @@
+@@ -2237,6 +2344,8 @@
                   quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
      if (order_check)
        $display("summary: %0d rotated spectra in frame order, lanes up to %0d spectra apart", order_checked, skew_max);
@@ -512,7 +521,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("summary: %0d back-to-back transfers (%0d setup phases at the ports), %0d behind apb_slverr, %0d table accesses behind a register, %0d reads right after a write to the same word",
               b2b_count, b2b_port, b2b_after_err, b2b_table_after_reg, b2b_read_after_write);
      if (defers_forced > 0 || steps_forced > 0)
-@@ -2251,6 +2360,17 @@
+@@ -2265,6 +2374,17 @@
      wr32(lane_addr(n, O_SHR), 32'(raw));
    endtask
  
@@ -530,7 +539,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    task automatic wait_all_past(int k);
      for (int n = 0; n < lanes_n; n++)
        wait_index(n, k);
-@@ -2273,6 +2393,7 @@
+@@ -2287,6 +2407,7 @@
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_SHD), 32'(q22(d0[n] + 0.125 * n)));
        wr_rate(n, (n % 2 == 0) ? RATE_24 : -RATE_24);
@@ -538,7 +547,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      end
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++) begin
-@@ -2389,8 +2510,10 @@
+@@ -2403,8 +2524,10 @@
      int j;
      bring_up();
      valid_mode = 1;
@@ -550,7 +559,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_frames_started();
      epoch_at_slot(252);
      j = last_switch - 3;
-@@ -2403,20 +2526,25 @@
+@@ -2417,20 +2540,25 @@
  
      // lane 0 alone
      wr32(lane_addr(0, O_SHD), 32'(q22(173.25)));
@@ -579,7 +588,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(j + 16);
      epoch_meeting_write(255, lane_addr(3, O_SHD), 32'(q22(131.5)), 6);
      rd_check(16'h000C);
-@@ -2432,6 +2560,7 @@
+@@ -2446,6 +2574,7 @@
        rd_check(lane_addr(n, O_SHD));
        rd_check(lane_addr(n, O_SHR));
      end
@@ -587,7 +596,28 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("FIGURE lane_spectrum_skew %0d", skew_max);
    endtask
  
-@@ -2616,19 +2745,24 @@
+@@ -2607,7 +2736,7 @@
+ 
+   // Steps shortly after other steps, the second one large; deferred frames keep their whole residual
+   task automatic test_deferral();
+-    int  j0, span;
++    int  j0, span, wraps;
+     real m0;
+     int  gap [LANES];
+     real x [LANES];
+@@ -2623,8 +2752,9 @@
+     end
+ 
+     // Lane 0's word 0 holds 65,025 in both halves. Its frames deferred from delay 2 to 512 have the
+-    // slope 0xFF00_0000, so channel 128 lands on table index 512, where c = s = -65,025. The bench
+-    // drives that channel with -32768 - j32768, whose real part must saturate to 0x7FFF.
++    // slope 0xFF00_0000 and the offset 0xA000_0000, so channel 32 lands on table index 512, where
++    // c = s = -65,025. The bench drives every channel at that index with -32768 - j32768, whose real
++    // part must saturate to 0x7FFF.
+     wrap_lane = 0;
+ 
+     // a small step 1, 2, 3, 8 or 13 frames before a large one: up to 512 on lanes 0 to 3, the
+@@ -2637,19 +2767,24 @@
      for (int n = 0; n < lanes_n; n++) begin
        m0 = x[n] - r[n] * real'(span - gap[n]) + r[n] / 2.0;
        set_lane(n, m0, r[n]);
@@ -614,15 +644,29 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(last_switch - 3 + 16);
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++)
-@@ -2643,6 +2777,7 @@
+@@ -2658,13 +2793,20 @@
+     epoch_request(0, 0);
+     for (int n = 0; n < lanes_n; n++)
+       set_lane(n, 150.5 + 5.0 * n, 0.0);
++
++    // lane 0 at a whole delay with a half-turn offset puts every channel on table index 512
++    set_lane(0, 150.0, 0.0);
++    wr32(lane_addr(0, O_PHASE), 32'h8000_0000);
++    wraps = wrap_checked;
+     wait_input_frame(last_switch - 3 + 16);
+     epoch_request(0, 0);
+     wait_all_past(last_switch + 6);
      drain();
      quiet_check();
++    require(wrap_checked > wraps + 200, "full-scale channels at table index 512 from a half-turn offset");
++    require(wraps > 0, "a full-scale channel at table index 512 from a deferred step");
      require(defers_forced > 0, "a step deferred outside the tolerance band");
+-    require(wrap_checked > 0, "a full-scale channel at table index 512 with word 0 above 1.0");
 +    require(offset_deferred > 0, "deferred frames rotated with an offset");
      for (int n = 0; n < lanes_n; n++)
        require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
  
-@@ -2665,12 +2800,19 @@
+@@ -2687,12 +2829,19 @@
      valid_mode = 2;
      load_table(0, 1'b0);
      load_table(1, 1'b0);
@@ -643,7 +687,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      while (!(fr_active[0] && fr_beat[0] == 100))
        @(posedge clk);
      inject_after_rst = 1'b1;
-@@ -2693,6 +2835,8 @@
+@@ -2715,6 +2864,8 @@
      wr32(lane_addr(2, O_SHD), 32'h0123_4567);
      wait_pclk(12);
      rd_check(lane_addr(2, O_SHD));
@@ -652,7 +696,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      rd_check(lane_addr(0, O_TABLE + 12'h014));
      rd_check(16'h0004);
      wait_clk(1200);
-@@ -2793,6 +2937,10 @@
+@@ -2815,6 +2966,10 @@
    task automatic test_saturation();
      real d0 [LANES];
      real r0 [LANES];
@@ -663,7 +707,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
      // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
      skew_check = 1'b0;
-@@ -2830,6 +2978,104 @@
+@@ -2852,6 +3007,104 @@
        rd_check(lane_addr(n, O_ACTIVE));
      end
      quiet_check();
@@ -768,7 +812,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endtask
  
    // Epochs in the last cycles of an input frame at integer delay 512
-@@ -2886,6 +3132,8 @@
+@@ -2908,6 +3161,8 @@
      rd_check(16'h0004);
      rd_check(16'h000C);
      rd_check(lane_addr(1, O_SHD));
@@ -777,7 +821,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
      // spectra with an empty slope queue are dropped and counted
      fb_inject[5] = 2;
-@@ -2900,7 +3148,7 @@
+@@ -2922,7 +3177,7 @@
      wr32(lane_addr(5, O_STATUS), 32'h0000_0008);
      rd_check(lane_addr(5, O_STATUS));
  
@@ -786,7 +830,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_CONTROL), 32'hFFFF_FFFE);
        rd_check(lane_addr(n, O_CONTROL));
-@@ -2994,11 +3242,26 @@
+@@ -3016,11 +3271,26 @@
    task automatic test_long_count();
      bring_up();
      valid_mode = 1;
