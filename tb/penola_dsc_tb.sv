@@ -1799,8 +1799,11 @@ module penola_dsc_tb;
     int kind, n, w, want, cls, key;
     string exp;
     bit [31:0] cur;
+    bit refused;
     kind = decode(addr, n, w);
     key = int'(addr & 16'hFFFC);
+    // The lane refuses a table access while rotate_enable is set, and a reset can only refuse it too
+    refused = kind == K_TABLE && ctrl[n] && ctrl_te[n] + 2 < cyc;
     apb_xfer(addr, wr, wdata, chained, rdata, err, done, ts, te, ps);
     if (done)
       count_chain(chained, kind, key, wr, err);
@@ -1817,7 +1820,7 @@ module penola_dsc_tb;
       want = R_OK;
     else begin
       cls = clk_class(ts, te, ps);
-      if (cls == 1)
+      if (cls == 1 || refused)
         want = R_ERR;
       else if (cls == 2)
         want = R_ANY;
@@ -1836,7 +1839,7 @@ module penola_dsc_tb;
           model_write(key, kind, n, w, wdata, ts, te);
         return;
       end
-      if (!writable(kind))
+      if (!writable(kind) || refused)
         return;
       if (cls == 2) begin
         // near a reset edge: a failed write may still have landed, and a reset may clear one that worked,
@@ -2166,6 +2169,16 @@ module penola_dsc_tb;
   task automatic pulse_rst(int len);
     @(posedge clk);
     #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (len) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n falling 0.2 ns after a clk edge, as a reset from another clock can
+  task automatic cut_rst(int len);
+    @(posedge clk);
+    #0.2;
     rst_n = 1'b0;
     repeat (len) @(posedge clk);
     #(period_ns / 4.0);
@@ -2733,6 +2746,7 @@ module penola_dsc_tb;
   // Both resets together, then each reset in each cycle of a transfer between the clocks
   task automatic test_resets_together();
     int len, lenc, w;
+    bit [15:0] a;
     bit [31:0] r;
     bit err;
     bring_up();
@@ -2778,24 +2792,37 @@ module penola_dsc_tb;
       rd_check(lane_addr(0, O_TABLE + 12'(4 * w)));
     end
 
-    // rst_n in each clk cycle of a table write
+    // rst_n in each clk cycle of a transfer, counted from its setup phase: a read of a table word,
+    // a table write that the lane refuses while rotating, a read of an unlisted lane offset, and a
+    // table write that the lane takes. The write is cut from before its setup phase to after its end.
+    // To save run time the other three start at cycle 6, a few cycles before the acknowledge rises.
     valid_mode = 0;
-    for (int off = 0; off <= lenc + 1; off++) begin
-      w = 64 + off;
-      fork
-        wr_resp(lane_addr(0, O_TABLE + 12'(4 * w)), rnd_test(), err);
-        begin
-          while (!ap_open)
-            @(posedge clk);
-          repeat (off) @(posedge clk);
-          pulse_rst(RST_CYCLES);
+    wr32(16'h2740, 32'h1234_090A);
+    for (int access = 0; access < 4; access++)
+      for (int off = (access == 3) ? 0 : 6; off <= lenc + ((access == 3) ? 1 : 0); off++) begin
+        w = 64 + off;
+        a = (access == 3) ? lane_addr(0, O_TABLE + 12'(4 * w)) : (access == 2 ? 16'h6100 : 16'h2740);
+        if (access == 1) begin
+          set_rotation(1, 1'b1);
+          wait_clk(4);
         end
-      join
-      rd_resp(lane_addr(0, O_TABLE + 12'(4 * w)), r, err);
-      wait_pclk(10);
-      rd_check(lane_addr(0, O_TABLE + 12'(4 * w)));
-      rd_check(lane_addr(0, O_SHD));
-    end
+        fork
+          if (access == 0 || access == 2)
+            rd_resp(a, r, err);
+          else
+            wr_resp(a, access == 1 ? 32'hA5A5_5A5A : rnd_test(), err);
+          begin
+            wait (ap_open);
+            @(posedge pclk);
+            repeat (off) @(posedge clk);
+            cut_rst(RST_CYCLES);
+          end
+        join
+        rd_resp(a, r, err);
+        wait_pclk(10);
+        rd_check(a);
+        rd_check(lane_addr(0, O_SHD));
+      end
     for (int i = 0; i < 8; i++)
       rd_check(lane_addr(0, O_TABLE + 12'(4 * i)));
 

@@ -483,7 +483,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endfunction
  
    // One register access, checked against the model
-@@ -1956,21 +2058,26 @@
+@@ -1959,21 +2061,26 @@
        unk_b.delete(key);
      end
      case (kind)
@@ -512,7 +512,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
            if (v[b])
              st_bits[n][b] = 1'b0;
        end
-@@ -2237,6 +2344,8 @@
+@@ -2250,6 +2357,8 @@
                   quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
      if (order_check)
        $display("summary: %0d rotated spectra in frame order, lanes up to %0d spectra apart", order_checked, skew_max);
@@ -521,7 +521,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("summary: %0d back-to-back transfers (%0d setup phases at the ports), %0d behind apb_slverr, %0d table accesses behind a register, %0d reads right after a write to the same word",
               b2b_count, b2b_port, b2b_after_err, b2b_table_after_reg, b2b_read_after_write);
      if (defers_forced > 0 || steps_forced > 0)
-@@ -2265,6 +2374,17 @@
+@@ -2278,6 +2387,17 @@
      wr32(lane_addr(n, O_SHR), 32'(raw));
    endtask
  
@@ -539,7 +539,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    task automatic wait_all_past(int k);
      for (int n = 0; n < lanes_n; n++)
        wait_index(n, k);
-@@ -2287,6 +2407,7 @@
+@@ -2300,6 +2420,7 @@
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_SHD), 32'(q22(d0[n] + 0.125 * n)));
        wr_rate(n, (n % 2 == 0) ? RATE_24 : -RATE_24);
@@ -547,7 +547,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      end
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++) begin
-@@ -2403,8 +2524,10 @@
+@@ -2416,8 +2537,10 @@
      int j;
      bring_up();
      valid_mode = 1;
@@ -559,7 +559,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_frames_started();
      epoch_at_slot(252);
      j = last_switch - 3;
-@@ -2417,20 +2540,25 @@
+@@ -2430,20 +2553,25 @@
  
      // lane 0 alone
      wr32(lane_addr(0, O_SHD), 32'(q22(173.25)));
@@ -588,7 +588,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(j + 16);
      epoch_meeting_write(255, lane_addr(3, O_SHD), 32'(q22(131.5)), 6);
      rd_check(16'h000C);
-@@ -2446,6 +2574,7 @@
+@@ -2459,6 +2587,7 @@
        rd_check(lane_addr(n, O_SHD));
        rd_check(lane_addr(n, O_SHR));
      end
@@ -596,7 +596,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("FIGURE lane_spectrum_skew %0d", skew_max);
    endtask
  
-@@ -2607,7 +2736,7 @@
+@@ -2620,7 +2749,7 @@
  
    // Steps shortly after other steps, the second one large; deferred frames keep their whole residual
    task automatic test_deferral();
@@ -605,7 +605,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      real m0;
      int  gap [LANES];
      real x [LANES];
-@@ -2623,8 +2752,9 @@
+@@ -2636,8 +2765,9 @@
      end
  
      // Lane 0's word 0 holds 65,025 in both halves. Its frames deferred from delay 2 to 512 have the
@@ -617,7 +617,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wrap_lane = 0;
  
      // a small step 1, 2, 3, 8 or 13 frames before a large one: up to 512 on lanes 0 to 3, the
-@@ -2637,19 +2767,24 @@
+@@ -2650,19 +2780,24 @@
      for (int n = 0; n < lanes_n; n++) begin
        m0 = x[n] - r[n] * real'(span - gap[n]) + r[n] / 2.0;
        set_lane(n, m0, r[n]);
@@ -644,7 +644,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(last_switch - 3 + 16);
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++)
-@@ -2658,13 +2793,20 @@
+@@ -2671,13 +2806,20 @@
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++)
        set_lane(n, 150.5 + 5.0 * n, 0.0);
@@ -666,7 +666,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++)
        require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
  
-@@ -2687,12 +2829,19 @@
+@@ -2700,12 +2842,19 @@
      valid_mode = 2;
      load_table(0, 1'b0);
      load_table(1, 1'b0);
@@ -687,7 +687,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      while (!(fr_active[0] && fr_beat[0] == 100))
        @(posedge clk);
      inject_after_rst = 1'b1;
-@@ -2715,6 +2864,8 @@
+@@ -2728,6 +2877,8 @@
      wr32(lane_addr(2, O_SHD), 32'h0123_4567);
      wait_pclk(12);
      rd_check(lane_addr(2, O_SHD));
@@ -696,7 +696,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      rd_check(lane_addr(0, O_TABLE + 12'h014));
      rd_check(16'h0004);
      wait_clk(1200);
-@@ -2815,6 +2966,10 @@
+@@ -2842,6 +2993,10 @@
    task automatic test_saturation();
      real d0 [LANES];
      real r0 [LANES];
@@ -707,7 +707,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
      // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
      skew_check = 1'b0;
-@@ -2852,6 +3007,104 @@
+@@ -2879,6 +3034,104 @@
        rd_check(lane_addr(n, O_ACTIVE));
      end
      quiet_check();
@@ -812,7 +812,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endtask
  
    // Epochs in the last cycles of an input frame at integer delay 512
-@@ -2908,6 +3161,8 @@
+@@ -2935,6 +3188,8 @@
      rd_check(16'h0004);
      rd_check(16'h000C);
      rd_check(lane_addr(1, O_SHD));
@@ -821,7 +821,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
      // spectra with an empty slope queue are dropped and counted
      fb_inject[5] = 2;
-@@ -2922,7 +3177,7 @@
+@@ -2949,7 +3204,7 @@
      wr32(lane_addr(5, O_STATUS), 32'h0000_0008);
      rd_check(lane_addr(5, O_STATUS));
  
@@ -830,7 +830,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_CONTROL), 32'hFFFF_FFFE);
        rd_check(lane_addr(n, O_CONTROL));
-@@ -3016,11 +3271,26 @@
+@@ -3043,11 +3298,26 @@
    task automatic test_long_count();
      bring_up();
      valid_mode = 1;
