@@ -13,6 +13,7 @@ module penola_dsc_tb;
   localparam int PRST_CYCLES = 16;
   localparam int ROT_LATENCY = 7;
   localparam int APB_LIMIT = 32;
+  localparam int COMMIT_LEAD = 31;
   localparam bit [31:0] ID_VALUE = {16'hD5C0, 8'h0A, 8'(LANES)};
 
   // Register kinds
@@ -2738,9 +2739,43 @@ module penola_dsc_tb;
     set_rotation(0, 1'b1);
     set_rotation(1, 1'b1);
     wait_all_past(last_switch + 14);
+
+    // rst_n once more, between the edge that commits lane 0's next normal frame and the edge after it
+    rst_after_commit(0);
+    wait_all_past(6);
     drain();
     quiet_check();
     require(rotated_checked > 0, "rotated spectra after rst_n");
+  endtask
+
+  // A lane commits the frame of the next slot at the edge that ends cycle 224 of the current slot, 31
+  // edges before the edge that launches its frame_start. The reset falls only where the model is sure
+  // that a normal frame follows the one being sent.
+  task automatic rst_after_commit(int n);
+    item_t  c [4];
+    longint start, rt;
+    bit     sure;
+    sure = 1'b0;
+    for (int tries = 0; tries < 16 && !sure; tries++) begin
+      wait_frames_started();
+      start = slot_phase + ((cyc + COMMIT_LEAD + 8 - slot_phase) / 256 + 1) * 256;
+      while (cyc < start - COMMIT_LEAD - 2)
+        @(posedge clk);
+      #(period_ns * 0.75);
+      if (next_candidates(n, c) == 1 && c[0].normal && !c[0].replay && fr_active[n] && fr_t0[n] == start - 256) begin
+        rt = ready_time(c[0]);
+        sure = rt != -1 && start - rt >= 40;
+      end
+      if (!sure)
+        wait_clk(200);
+    end
+    require(sure, $sformatf("a normal frame on lane %0d committed in back-to-back slots", n));
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (RST_CYCLES) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
   endtask
 
   // Both resets together, then each reset in each cycle of a transfer between the clocks

@@ -1,10 +1,10 @@
 diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
 --- a/tb/penola_dsc_tb.sv
 +++ b/tb/penola_dsc_tb.sv
-@@ -13,7 +13,14 @@
-   localparam int PRST_CYCLES = 16;
+@@ -14,7 +14,14 @@
    localparam int ROT_LATENCY = 7;
    localparam int APB_LIMIT = 32;
+   localparam int COMMIT_LEAD = 31;
 -  localparam bit [31:0] ID_VALUE = {16'hD5C0, 8'h0A, 8'(LANES)};
 +  localparam bit [31:0] ID_VALUE = {16'hD5C0, 8'h0B, 8'(LANES)};
 +
@@ -17,7 +17,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
    // Register kinds
    localparam int K_INVALID = 0;
-@@ -125,6 +132,9 @@
+@@ -126,6 +133,9 @@
      bit     replay;
      bit     normal;
      longint m;
@@ -27,7 +27,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    } item_t;
  
    typedef struct packed {
-@@ -133,13 +143,22 @@
+@@ -134,13 +144,22 @@
      bit [31:0] data;
    } xfer_t;
  
@@ -50,7 +50,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    } model_t;
  
    // Configuration
-@@ -205,6 +224,8 @@
+@@ -206,6 +225,8 @@
    bit      pend_alt [LANES];
    longint  pend_alt_d [LANES];
    longint  pend_alt_r [LANES];
@@ -59,7 +59,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    int      next_k [LANES];
    int      d_prev [LANES];
    item_t   plan [LANES][8];
-@@ -216,15 +237,15 @@
+@@ -217,15 +238,15 @@
    model_t  alt_mdl [LANES][4];
    int      alt_dused [LANES][4];
    bit      alt_defer [LANES][4];
@@ -78,7 +78,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    int      defers [LANES];
    int      defers_prev [LANES];
    longint  defers_t [LANES];
-@@ -282,10 +303,14 @@
+@@ -283,10 +304,14 @@
    bit      sp_drop [LANES];
    bit      sp_rep [LANES];
    bit [31:0] sp_slope [LANES];
@@ -93,7 +93,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    int      sq_head [LANES];
    int      sq_cnt [LANES];
  
-@@ -327,6 +352,8 @@
+@@ -328,6 +353,8 @@
    bit      tbl_known [LANES][256];
    bit [31:0] sh_delay [LANES];
    bit [31:0] sh_rate [LANES];
@@ -102,7 +102,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    bit      ctrl [LANES];
    bit      ctrl_prev [LANES];
    longint  ctrl_ts [LANES];
-@@ -376,6 +403,8 @@
+@@ -377,6 +404,8 @@
    int      races_seen = 0;
    int      quad_count [LANES][4];
    int      apb_count = 0;
@@ -111,7 +111,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
    // ---------------------------------------------------------------
    // Utilities
-@@ -454,12 +483,12 @@
+@@ -455,12 +484,12 @@
      return 16'(v);
    endfunction
  
@@ -126,7 +126,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      p = acc[31:22];
      w = tbl[n][p[7:0]];
      ct = longint'(w[15:0]);
-@@ -479,7 +508,7 @@
+@@ -480,7 +509,7 @@
  
    function automatic bit [9:0] table_index(int n, int ch);
      bit [31:0] acc;
@@ -135,7 +135,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      return acc[31:22];
    endfunction
  
-@@ -505,34 +534,65 @@
+@@ -506,34 +535,65 @@
      return int'(m >>> 22);
    endfunction
  
@@ -222,7 +222,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    function automatic item_t mk_item(int k, int d, bit replay, bit normal, longint m);
      item_t it;
      it.index = k;
-@@ -540,10 +600,21 @@
+@@ -541,10 +601,21 @@
      it.replay = replay;
      it.normal = normal;
      it.m = m;
@@ -245,7 +245,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      int a;
      a = n_alt[n];
      if (a >= 4) begin
-@@ -586,10 +657,9 @@
+@@ -587,10 +658,9 @@
    task automatic apply_alt(int n, int a, longint t);
      mdl[n] = alt_mdl[n][a];
      d_prev[n] = alt_dused[n][a];
@@ -259,7 +259,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      if (alt_defer[n][a]) begin
        set_status(n, 2, t);
        defers_prev[n] = defers[n];
-@@ -617,7 +687,7 @@
+@@ -618,7 +688,7 @@
      model_t h [2];
      model_t r;
      int     nh, k, dn;
@@ -268,7 +268,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      longint need;
      item_t  items [4];
      k = next_k[n];
-@@ -629,6 +699,8 @@
+@@ -630,6 +700,8 @@
        h[1] = mdl[n];
        h[1].pend_d = pend_alt_d[n];
        h[1].pend_r = pend_alt_r[n];
@@ -277,7 +277,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        nh = 2;
      end
      n_alt[n] = 0;
-@@ -636,7 +708,7 @@
+@@ -637,7 +709,7 @@
        r = advance(h[i], k, sat);
        dn = floor_delay(r.m);
        if (dn == d_prev[n]) begin
@@ -286,7 +286,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          add_alt(n, items, 1, r, dn, 1'b0, sat);
        end else begin
          need = 2 * longint'(nb_acc) - (512 * longint'(k - 3) - longint'(dn));
-@@ -644,14 +716,14 @@
+@@ -645,14 +717,14 @@
            need_max = need;
          note($sformatf("lane %0d index %0d: step %0d to %0d, history need %0d", n, k, d_prev[n], dn, need));
          if (need <= HISTORY_LIMIT + HISTORY_BAND) begin
@@ -306,7 +306,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
            add_alt(n, items, 1, r, d_prev[n], 1'b1, sat);
          end
          if (need > HISTORY_LIMIT + HISTORY_BAND) begin
-@@ -732,6 +804,8 @@
+@@ -733,6 +805,8 @@
        iv_open[n][i] = 1'b0;
      sh_delay[n] = '0;
      sh_rate[n] = '0;
@@ -315,7 +315,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      ctrl[n] = 1'b0;
      ctrl_prev[n] = 1'b0;
    endtask
-@@ -830,6 +904,9 @@
+@@ -831,6 +905,9 @@
        note($sformatf("lane %0d: slope of frame %0d lost, queue full", n, it.index));
      end else begin
        sq_val[n][(sq_head[n] + sq_cnt[n]) & 15] = slope;
@@ -325,7 +325,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        sq_cnt[n] = sq_cnt[n] + 1;
      end
    endtask
-@@ -1096,6 +1173,14 @@
+@@ -1097,6 +1174,14 @@
        end else begin
          sp_drop[n] = 1'b0;
          sp_slope[n] = sq_val[n][sq_head[n]];
@@ -340,7 +340,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          sq_head[n] = (sq_head[n] + 1) & 15;
          sq_cnt[n] = sq_cnt[n] - 1;
        end
-@@ -1122,8 +1207,8 @@
+@@ -1123,8 +1208,8 @@
        ex_sid[n][e] = sp_sid[n];
        ex_index[n][e] = sp_index[n];
        if (sp_mask[n][sp_sid[n]][1]) begin
@@ -351,7 +351,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          quad_count[n][quadrant[31:30]] = quad_count[n][quadrant[31:30]] + 1;
          if (data == 32'h8000_8000 && quadrant[31:22] == 10'd512 && tbl[n][0] == 32'hFE01_FE01)
            wrap_checked = wrap_checked + 1;
-@@ -1263,8 +1348,11 @@
+@@ -1264,8 +1349,11 @@
        mdl[n].pend_j = j;
        mdl[n].pend_d = longint'(sh_delay[n]);
        mdl[n].pend_r = longint'($signed(sh_rate[n]));
@@ -364,7 +364,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
          fail($sformatf("lane %0d: bench issued an epoch with an unknown shadow register", n));
      end
      sw_j_prev = sw_j;
-@@ -1621,6 +1709,8 @@
+@@ -1622,6 +1710,8 @@
        K_CONTROL: return {31'b0, ctrl[n]};
        K_SHD: return sh_delay[n];
        K_SHR: return sh_rate[n];
@@ -373,7 +373,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_TABLE: return tbl[n][w];
        default: return '0;
      endcase
-@@ -1639,6 +1729,8 @@
+@@ -1640,6 +1730,8 @@
        end
        K_SHD: sh_delay[n] = v;
        K_SHR: sh_rate[n] = v;
@@ -382,7 +382,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_TABLE: begin
          tbl[n][w] = v;
          tbl_known[n][w] = 1'b1;
-@@ -1648,7 +1740,8 @@
+@@ -1649,7 +1741,8 @@
    endtask
  
    function automatic bit writable(int kind);
@@ -392,7 +392,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endfunction
  
    // Whether a read value agrees with the model, allowing for what may change during the transfer
-@@ -1657,7 +1750,8 @@
+@@ -1658,7 +1751,8 @@
      int lo, hi, idx;
      bit any;
      model_t ahead;
@@ -402,7 +402,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      exp = "";
      case (kind)
        K_ID: begin
-@@ -1695,17 +1789,13 @@
+@@ -1696,17 +1790,13 @@
            return 1'b1;
          return 1'b0;
        end
@@ -421,7 +421,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        K_ACTIVE: begin
          any = (n_alt[n] > 0 || pend_alt[n] || rst_rise_t >= ts - 300);
          exp = "M of a recent index";
-@@ -1723,12 +1813,13 @@
+@@ -1724,12 +1814,13 @@
        end
        K_STATUS: begin
          exp = $sformatf("%02x", st_bits[n]);
@@ -438,7 +438,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
              return 1'b0;
          end
          return 1'b1;
-@@ -1741,7 +1832,7 @@
+@@ -1742,7 +1833,7 @@
            return 1'b1;
          if (defers_t[n] >= ts - 300 && int'(d[15:0]) == defers_prev[n])
            return 1'b1;
@@ -447,7 +447,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
        end
        K_DROP: begin
          exp = $sformatf("%0d", drops[n]);
-@@ -1780,16 +1871,27 @@
+@@ -1781,16 +1872,27 @@
      endcase
    endfunction
  
@@ -483,7 +483,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endfunction
  
    // One register access, checked against the model
-@@ -1959,21 +2061,26 @@
+@@ -1960,21 +2062,26 @@
        unk_b.delete(key);
      end
      case (kind)
@@ -512,7 +512,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
            if (v[b])
              st_bits[n][b] = 1'b0;
        end
-@@ -2250,6 +2357,8 @@
+@@ -2251,6 +2358,8 @@
                   quad_count[n][0], quad_count[n][1], quad_count[n][2], quad_count[n][3]);
      if (order_check)
        $display("summary: %0d rotated spectra in frame order, lanes up to %0d spectra apart", order_checked, skew_max);
@@ -521,7 +521,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("summary: %0d back-to-back transfers (%0d setup phases at the ports), %0d behind apb_slverr, %0d table accesses behind a register, %0d reads right after a write to the same word",
               b2b_count, b2b_port, b2b_after_err, b2b_table_after_reg, b2b_read_after_write);
      if (defers_forced > 0 || steps_forced > 0)
-@@ -2278,6 +2387,17 @@
+@@ -2279,6 +2388,17 @@
      wr32(lane_addr(n, O_SHR), 32'(raw));
    endtask
  
@@ -539,7 +539,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    task automatic wait_all_past(int k);
      for (int n = 0; n < lanes_n; n++)
        wait_index(n, k);
-@@ -2300,6 +2420,7 @@
+@@ -2301,6 +2421,7 @@
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_SHD), 32'(q22(d0[n] + 0.125 * n)));
        wr_rate(n, (n % 2 == 0) ? RATE_24 : -RATE_24);
@@ -547,7 +547,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      end
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++) begin
-@@ -2416,8 +2537,10 @@
+@@ -2417,8 +2538,10 @@
      int j;
      bring_up();
      valid_mode = 1;
@@ -559,7 +559,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_frames_started();
      epoch_at_slot(252);
      j = last_switch - 3;
-@@ -2430,20 +2553,25 @@
+@@ -2431,20 +2554,25 @@
  
      // lane 0 alone
      wr32(lane_addr(0, O_SHD), 32'(q22(173.25)));
@@ -588,7 +588,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(j + 16);
      epoch_meeting_write(255, lane_addr(3, O_SHD), 32'(q22(131.5)), 6);
      rd_check(16'h000C);
-@@ -2459,6 +2587,7 @@
+@@ -2460,6 +2588,7 @@
        rd_check(lane_addr(n, O_SHD));
        rd_check(lane_addr(n, O_SHR));
      end
@@ -596,7 +596,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      $display("FIGURE lane_spectrum_skew %0d", skew_max);
    endtask
  
-@@ -2620,7 +2749,7 @@
+@@ -2621,7 +2750,7 @@
  
    // Steps shortly after other steps, the second one large; deferred frames keep their whole residual
    task automatic test_deferral();
@@ -605,7 +605,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      real m0;
      int  gap [LANES];
      real x [LANES];
-@@ -2636,8 +2765,9 @@
+@@ -2637,8 +2766,9 @@
      end
  
      // Lane 0's word 0 holds 65,025 in both halves. Its frames deferred from delay 2 to 512 have the
@@ -617,7 +617,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wrap_lane = 0;
  
      // a small step 1, 2, 3, 8 or 13 frames before a large one: up to 512 on lanes 0 to 3, the
-@@ -2650,19 +2780,24 @@
+@@ -2651,19 +2781,24 @@
      for (int n = 0; n < lanes_n; n++) begin
        m0 = x[n] - r[n] * real'(span - gap[n]) + r[n] / 2.0;
        set_lane(n, m0, r[n]);
@@ -644,7 +644,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      wait_input_frame(last_switch - 3 + 16);
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++)
-@@ -2671,13 +2806,20 @@
+@@ -2672,13 +2807,20 @@
      epoch_request(0, 0);
      for (int n = 0; n < lanes_n; n++)
        set_lane(n, 150.5 + 5.0 * n, 0.0);
@@ -666,7 +666,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++)
        require(defers[n] > 0, $sformatf("a deferred step on lane %0d", n));
  
-@@ -2700,12 +2842,19 @@
+@@ -2701,12 +2843,19 @@
      valid_mode = 2;
      load_table(0, 1'b0);
      load_table(1, 1'b0);
@@ -687,7 +687,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      while (!(fr_active[0] && fr_beat[0] == 100))
        @(posedge clk);
      inject_after_rst = 1'b1;
-@@ -2728,6 +2877,8 @@
+@@ -2729,6 +2878,8 @@
      wr32(lane_addr(2, O_SHD), 32'h0123_4567);
      wait_pclk(12);
      rd_check(lane_addr(2, O_SHD));
@@ -696,7 +696,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      rd_check(lane_addr(0, O_TABLE + 12'h014));
      rd_check(16'h0004);
      wait_clk(1200);
-@@ -2842,6 +2993,10 @@
+@@ -2877,6 +3028,10 @@
    task automatic test_saturation();
      real d0 [LANES];
      real r0 [LANES];
@@ -707,7 +707,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      // Lanes step every 10 frames here and lane 3 at consecutive indices, far more often than once in
      // 24 frames, so the bound on the skew between lanes does not apply and only the frame order is checked.
      skew_check = 1'b0;
-@@ -2879,6 +3034,104 @@
+@@ -2914,6 +3069,104 @@
        rd_check(lane_addr(n, O_ACTIVE));
      end
      quiet_check();
@@ -812,7 +812,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
    endtask
  
    // Epochs in the last cycles of an input frame at integer delay 512
-@@ -2935,6 +3188,8 @@
+@@ -2970,6 +3223,8 @@
      rd_check(16'h0004);
      rd_check(16'h000C);
      rd_check(lane_addr(1, O_SHD));
@@ -821,7 +821,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
  
      // spectra with an empty slope queue are dropped and counted
      fb_inject[5] = 2;
-@@ -2949,7 +3204,7 @@
+@@ -2984,7 +3239,7 @@
      wr32(lane_addr(5, O_STATUS), 32'h0000_0008);
      rd_check(lane_addr(5, O_STATUS));
  
@@ -830,7 +830,7 @@ diff -u a/tb/penola_dsc_tb.sv b/tb/penola_dsc_tb.sv
      for (int n = 0; n < lanes_n; n++) begin
        wr32(lane_addr(n, O_CONTROL), 32'hFFFF_FFFE);
        rd_check(lane_addr(n, O_CONTROL));
-@@ -3043,11 +3298,26 @@
+@@ -3078,11 +3333,26 @@
    task automatic test_long_count();
      bring_up();
      valid_mode = 1;
