@@ -46,7 +46,7 @@ bench: $(BENCH_BIN)
 		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 			printf '%-18s pass  %6.2f s\n' $$t $$secs; \
 		else \
-			printf '%-18s FAIL  %6.2f s  %s\n' $$t $$secs "$$(grep -m1 ERROR $$log)"; fail=1; \
+			printf '%-18s FAIL  %6.2f s  %s\n' $$t $$secs "$$(grep -m1 -E 'ERROR|%Error' $$log)"; fail=1; \
 		fi; \
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log; \
