@@ -52,14 +52,31 @@ sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" \
     -e "s|@BUDGET@|$BUDGET|" "$(dirname "$0")/equiv_job.yaml.in" > "$run/job.yaml"
 
 # Only exit 0 is a pass. Exit 2 (no answer) can hide a real difference.
-start=$(date +%s)
-status=0
-(cd "$run" && "$EQUIV_TOOL" --config job.yaml > eqcheck.out 2>&1) || status=$?
-seconds=$(( $(date +%s) - start ))
-if [ "$status" -eq 0 ]; then
-    grep -h 'Verdict' "$run/eqcheck.out" | sed 's/^.*\] //'
-else
-    tail -30 "$run/eqcheck.out"
+prove() {
+    start=$(date +%s)
+    status=0
+    (cd "$run" && "$EQUIV_TOOL" --config "$1" > "$2" 2>&1) || status=$?
+    seconds=$(( $(date +%s) - start ))
+    if [ "$status" -eq 0 ]; then
+        grep -h 'Verdict' "$run/$2" | sed 's/^.*\] //'
+    else
+        tail -30 "$run/$2"
+    fi
+    echo "equiv: $3, exit $status after $seconds s, in $run"
+    return "$status"
+}
+
+# With VIA, the RTL is proved against that netlist, and the netlist against the given one. Timing
+# repair after placement restructures the rotators' multipliers so far that a direct proof of the
+# routed netlist runs out of time, while both steps take a minute or two.
+if [ -z "${VIA:-}" ]; then
+    prove job.yaml eqcheck.out "$netlist against the RTL"
+    exit $?
 fi
-echo "equiv: $netlist against the RTL, exit $status after $seconds s, in $run"
-exit "$status"
+test -f "$VIA" || { echo "equiv: missing $VIA"; exit 1; }
+python3 "$(dirname "$0")/drop_ports.py" "$VIA" "$top" $REMOVE_PORTS > "$run/in/via.v"
+sed -i "s|'in/net.v'|'in/via.v'|" "$run/job.yaml"
+sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" \
+    -e "s|@BUDGET@|$BUDGET|" "$(dirname "$0")/equiv_netlists_job.yaml.in" > "$run/netlists.yaml"
+prove job.yaml eqcheck.out "$VIA against the RTL" || exit $?
+prove netlists.yaml netlists.out "$netlist against $VIA"
