@@ -939,3 +939,101 @@ therefore balance its ``clk`` and ``pclk`` trees to the release 1.3 figures
 of the design that it holds, with its own timing on revision 0.1.4, and take
 that design's release 1.3 SDCs, whose port delays fold in the new arrival at
 the port registers.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's outline, pins, pin order, macro placement,
+power grid, constraints and cell library, and mends four faults in the RTL
+(*Penola-DSC releases, Release 1.4*). Two of them change what the top sees at
+the ports, both only around ``rst_n``:
+
+* An APB access that ``rst_n`` cuts ends with the addressed block's own
+  answer or with ``apb_slverr``, and a table write that ``rst_n`` cuts is
+  done whole or not at all.
+* A spectrum beat is accepted from the sixth ``clk`` edge after ``rst_n``
+  rises, where it was the third. Sample beats are accepted from the third, as
+  before.
+
+All three designs are laid out again, so the top takes new LEF, Liberty, SDC
+and SPEF from ``make handoff``, ``make handoff-b`` and ``make handoff-b146``
+(committed LEF and Liberty in ``views/``). Figures of the release 1.4
+hand-offs (``make handoff``, ``make handoff-compare`` and ``make
+path-figures`` on each design's final files) and of sign-off on the same
+files (s24), against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+     - Speed grade B146
+   * - Clock-to-output at ``rotated_*``, slow corner, 1.3 and 1.4 (ns)
+     - 2.48 to 3.15; 2.38 to 3.33
+     - 2.54 to 3.09; 2.46 to 3.05
+     - 2.51 to 3.45; 2.50 to 3.10
+   * - Clock-to-output at ``rotated_*``, fast corner, 1.3 and 1.4 (ns)
+     - 0.93 to 1.10; 0.88 to 1.15
+     - 0.95 to 1.08; 0.91 to 1.07
+     - 0.95 to 1.20; 0.93 to 1.08
+   * - Slack of the ``rotated_*`` output budget, slow corner setup and fast
+       corner hold, 1.3 and 1.4 (ns)
+     - +2.370, +0.177; +2.055, +0.189
+     - +2.459, +0.193; +2.416, +0.184
+     - +1.148, +0.173; +1.352, +0.192
+   * - Power on the bench's workload, 1.3 and 1.4 (mW)
+     - 168.3; 170.5
+     - 162.9; 162.4
+     - 186.9; 189.7
+   * - Static drop, VDD and VSS, 1.3 and 1.4
+     - 0.171%, 0.107%; 0.131%, 0.127%
+     - 0.142%, 0.122%; 0.136%, 0.113%
+     - 0.206%, 0.177%; 0.423%, 0.217%
+   * - Timing models against the block, over both checks and all three
+       corners, 1.4
+     - within 0.035 ns, at most 0.012 ns optimistic
+     - within 0.017 ns, at most 0.013 ns optimistic
+     - within 0.020 ns, at most 0.019 ns optimistic
+
+The early and late arrival of each clock at the register nearest its mean
+arrival, in the functional mode, from the hand-offs' arrival files (the 1.3
+figures are those of `Clock insertion`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - A early / late, 1.3 → 1.4 (ns)
+     - B early / late, 1.3 → 1.4 (ns)
+     - Grade early / late, 1.3 → 1.4 (ns)
+   * - ``clk``, slow
+     - 1.632 / 1.854 → 1.526 / 1.723
+     - 1.659 / 1.888 → 1.593 / 1.803
+     - 1.690 / 1.911 → 1.549 / 1.770
+   * - ``clk``, typical
+     - 1.038 / 1.180 → 0.962 / 1.091
+     - 1.050 / 1.205 → 1.010 / 1.151
+     - 1.071 / 1.220 → 1.000 / 1.144
+   * - ``clk``, fast
+     - 0.699 / 0.798 → 0.638 / 0.729
+     - 0.704 / 0.806 → 0.676 / 0.773
+     - 0.722 / 0.826 → 0.689 / 0.790
+   * - ``pclk``, slow
+     - 0.805 / 0.914 → 0.876 / 0.990
+     - 1.136 / 1.280 → 0.954 / 1.072
+     - 0.959 / 1.083 → 0.988 / 1.116
+   * - ``pclk``, typical
+     - 0.516 / 0.589 → 0.563 / 0.640
+     - 0.738 / 0.836 → 0.608 / 0.688
+     - 0.592 / 0.673 → 0.632 / 0.719
+   * - ``pclk``, fast
+     - 0.344 / 0.396 → 0.379 / 0.434
+     - 0.511 / 0.583 → 0.411 / 0.468
+     - 0.416 / 0.472 → 0.428 / 0.490
+
+``clk`` arrives earlier on both sides in every design and at every corner,
+by up to 0.141 ns (the grade's early side at the slow corner), and ``pclk``
+moves by up to 0.208 ns (B's late side at the slow corner). The top must
+balance its trees to the release 1.4 figures of the design that it holds and
+take that design's release 1.4 SDCs.

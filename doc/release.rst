@@ -3,8 +3,300 @@ Penola-DSC releases
 
 Penola-DSC is delivered in revisions A and B and, since release 1.1, the
 speed grade B146 of revision B. All three share one outline, one set of pins,
-one macro placement and one power grid. Release 1.3 is the current
-release, and release 1.2 the previous one.
+one macro placement and one power grid. Release 1.4 is the current
+release, and release 1.3 the previous one.
+
+Release 1.4
+-----------
+
+Release 1.4 mends four faults in the RTL and lays out revisions A and B and
+the speed grade B146 again, in the outline, pins, pin order, macro placement
+and power grid of release 1.3 and on the kit's library revision 0.1.4:
+
+* The rotator saturates a full-scale channel whose table word is above 1.0
+  in both halves, where it wrapped. Stage 4's high partial sums are 25 bits
+  wide, so 0x8000 + j0x8000 at table index 512 with C(0) = S(0) = 65,025
+  gives 0x0000_7FFF.
+* An APB access that ``rst_n`` cuts after its answer ends with that answer.
+  The bridge's response bank has no reset, so the APB side no longer takes a
+  cleared response when ``rst_n`` clears an acknowledge that its synchronizer
+  has already sampled.
+* A table write that ``rst_n`` cuts is done whole or not at all. No register
+  that ``rst_n`` clears asynchronously drives a sine-table macro's enables,
+  address or data (*Penola-DSC specification, Memories*). Spectrum beats are
+  therefore accepted from the sixth ``clk`` edge after ``rst_n`` rises, where
+  it was the third (*Penola-DSC interface, Resets*).
+* The grade's assertion that the model advances after a commit is disabled
+  while ``rst_n`` is low, so a reset right after a commit no longer stops a
+  simulation.
+
+The interface and the specification now also state the outcomes and timing
+that they had left open, and correct when the model computes ``M(k)`` and how
+the slope queue's depth follows from the filterbank's latency. Each fault has
+a testbench case or an own check that failed on the release 1.3 RTL and
+passes now (run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - On the release 1.3 RTL
+   * - Rotator wrap
+     - run ``deferral`` (and in B the half-turn offset)
+     - ``rotated_data 00008000, expected 00007fff``, in A, B and the grade
+   * - Response of a cut access
+     - run ``resets_together``: a table read, a refused table write, an
+       unlisted read and a table write, each cut by ``rst_n`` at every
+       ``clk`` cycle of its transfer
+     - ``read of 2740 returned 00000000, expected 1234090a``, and the refused
+       write and unlisted read ended without ``apb_slverr``, in all three
+   * - Table inputs under ``rst_n``
+     - ``make check-table-inputs`` (and ``-b``, ``-b146``) on the RTL
+     - 91, 179 and 115 registers with an asynchronous reset in the tables'
+       input cones
+   * - Grade's assertion
+     - run ``rst_mid_traffic``: ``rst_n`` right after a commit
+     - ``Assertion failed ... advance_follows`` in the grade
+
+The layouts were signed off with their figures recorded (s24), and every own
+check passed on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Sign-off (s24)
+   * - Revision A
+     - ``SIGNOFF PASS penola_dsc: 30 passed``
+   * - Revision B
+     - ``SIGNOFF PASS penola_dsc_b: 31 passed``
+   * - Speed grade B146
+     - ``SIGNOFF PASS penola_dsc_b146: 31 passed``
+
+The release 1.4 design is at commit e930755, and the commits after it hold
+its views, records and documents only.
+
+The same stage scripts run as in release 1.3, with one change: the floorplan
+gives every tie load its own tie cell, because the registers without a reset
+now sit in every lane and a shared tie-high net was buffered along the strip
+(r15). ``make equiv`` proves the routed netlist through the placed one,
+because a direct proof ran out of time on the rotators' multipliers after
+timing repair (r15).
+
+Release 1.3 against release 1.4, from sign-off (release 1.3's release runs
+s19 and the sign-off runs s24) and the flow's reports. Slew is the worst over
+both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A 1.3
+     - A 1.4
+     - B 1.3
+     - B 1.4
+     - Grade 1.3
+     - Grade 1.4
+   * - Sign-off setup, functional, slow (ns)
+     - +0.232
+     - +0.231
+     - +0.352
+     - +0.222
+     - +0.325
+     - +0.159
+   * - Sign-off hold, functional, slow (ns)
+     - +0.189
+     - +0.230
+     - +0.227
+     - +0.213
+     - +0.178
+     - +0.221
+   * - Sign-off setup, functional, typical (ns)
+     - +1.970
+     - +2.155
+     - +2.213
+     - +2.195
+     - +1.498
+     - +1.342
+   * - Sign-off hold, functional, typical (ns)
+     - +0.100
+     - +0.124
+     - +0.126
+     - +0.116
+     - +0.089
+     - +0.111
+   * - Sign-off setup, functional, fast (ns)
+     - +2.451
+     - +2.561
+     - +2.589
+     - +2.640
+     - +1.743
+     - +1.673
+   * - Sign-off hold, functional, fast (ns)
+     - +0.042
+     - +0.050
+     - +0.049
+     - +0.046
+     - +0.040
+     - +0.029
+   * - Sign-off setup, shift, slow (ns)
+     - +4.357
+     - +5.156
+     - +5.061
+     - +5.233
+     - +3.430
+     - +4.069
+   * - Sign-off hold, shift, slow (ns)
+     - +0.312
+     - +0.270
+     - +0.271
+     - +0.213
+     - +0.285
+     - +0.243
+   * - Sign-off setup, shift, typical (ns)
+     - +5.758
+     - +6.252
+     - +6.206
+     - +6.259
+     - +4.779
+     - +5.199
+   * - Sign-off hold, shift, typical (ns)
+     - +0.171
+     - +0.152
+     - +0.126
+     - +0.116
+     - +0.143
+     - +0.111
+   * - Sign-off setup, shift, fast (ns)
+     - +6.542
+     - +6.857
+     - +6.815
+     - +6.820
+     - +5.532
+     - +5.831
+   * - Sign-off hold, shift, fast (ns)
+     - +0.075
+     - +0.065
+     - +0.049
+     - +0.054
+     - +0.055
+     - +0.029
+   * - Worst slew, slow corner (ns)
+     - 0.854
+     - 0.850
+     - 0.871
+     - 0.842
+     - 0.865
+     - 0.871
+   * - Worst slew, typical corner (ns)
+     - 0.215
+     - 0.235
+     - 0.207
+     - 0.215
+     - 0.193
+     - 0.209
+   * - Worst slew, fast corner (ns)
+     - 0.138
+     - 0.158
+     - 0.133
+     - 0.140
+     - 0.128
+     - 0.136
+   * - Flow's worst setup against sign-off's, slow corner (ns)
+     - +0.149 / +0.232
+     - +0.171 / +0.231
+     - +0.324 / +0.352
+     - +0.161 / +0.222
+     - +0.238 / +0.325
+     - +0.136 / +0.159
+   * - Flow's worst hold against sign-off's, fast corner (ns)
+     - +0.062 / +0.042
+     - +0.055 / +0.050
+     - +0.038 / +0.049
+     - +0.061 / +0.046
+     - +0.059 / +0.040
+     - +0.053 / +0.029
+   * - Cell area (mm2), utilization
+     - 2.042, 59.71%
+     - 2.054, 59.91%
+     - 2.275, 63.54%
+     - 2.275, 63.54%
+     - 2.291, 63.80%
+     - 2.290, 63.79%
+   * - Power on the workload (mW)
+     - 168.3
+     - 170.5
+     - 162.9
+     - 162.4
+     - 186.9
+     - 189.7
+   * - Static drop, VDD and VSS
+     - 0.171%, 0.107%
+     - 0.131%, 0.127%
+     - 0.142%, 0.122%
+     - 0.136%, 0.113%
+     - 0.206%, 0.177%
+     - 0.423%, 0.217%
+
+Setup at the slow corner stays within 0.001 ns of release 1.3 in A and
+falls by 0.13 ns in B and by 0.17 ns in the grade, to +0.222 and +0.159 ns.
+Hold at the fast corner is +0.029 ns or more, the grade's being the least.
+The grade's VDD drop doubles to 0.42%, still far under the 3% allowed. Area
+moves by under 1% and power by under 2% in every design.
+
+Not run
+~~~~~~~
+
+* The kit's extra DRC rules on the release 1.4 layouts. They take about five
+  hours on one core for each design.
+* Release runs (``--release``). Each design's sign-off ran without it, with
+  its figures recorded, and nothing stands in the pending list.
+* ``make signoff`` from a clean checkout. A clean clone of commit e930755, with an empty
+  HOME, rebuilt the three layouts byte for byte with ``make -j3 gds gds-b
+  gds-b146`` (s25), and its hand-offs equal the committed views, but the
+  whole sequence of ``make signoff`` was not run on it.
+* The density rules, on any of the three, for the reason given for release
+  1.2.
+* The timing models in a chip's floorplan. They were compared with each
+  design's flat timing only.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Sign-off's own equivalence check passes each design but notes that 624
+  compare points of lane 0's rotator (``imag_high``) rest on 20,000 random
+  cycles, not a proof. ``make equiv`` proves the routed netlist in two steps
+  through the placed one, and no direct proof of the routed netlist against
+  the RTL finished in 1,800 s.
+* A register that rst_n no longer clears asynchronously samples, at the first
+  edge after ``rst_n`` falls, logic that ``rst_n`` has just cleared. It can go
+  metastable there and has the rest of that cycle to settle before it reaches
+  a table macro. The table's inputs still change only after a ``clk`` edge,
+  and a write that such a register starts takes the held address and data.
+* The testbench drives junk spectrum beats in the first two cycles after
+  ``rst_n`` rises only, so that beats in cycles three to five are ignored is
+  not tested.
+* The structural check of the tables' inputs reads the RTL as Yosys
+  elaborates it, not the routed netlist, and follows no path through a latch
+  or into a clock pin.
+* The flow reads setup 0.060 and 0.061 ns under sign-off in A and B, more
+  than the 0.05 ns aimed at (row LU-1). The gap is on the safe side. It reads
+  the grade's fast-corner hold 0.024 ns above sign-off (+0.053 against
+  +0.029 ns), so that margin rests on stage ``5_3_eco`` and sign-off alone.
+* The early and late ``clk`` insertion moved again, so the chip's top must
+  balance to the release 1.4 figures (*Penola-DSC integration notes, Release
+  1.4*).
+* Eight mutants survive in revision A, seven in B and six in the grade
+  (s24), against seven, eight and seven in release 1.3. Each is answered by a
+  proof of its module (``make proofs``, which passed on all three). The
+  proofs cover one module each, and the step from its ports to the block's
+  ports is an argument from the RTL.
+* ``make signoff`` runs its sign-off sequence from ``signoff/full_signoff.sh``.
+  GNU make passes its job slots only to recipe lines that name ``$(MAKE)``,
+  so the own checks that the script's make calls after each sign-off run get
+  none of the calling make's slots. This follows from make's rules and was
+  not timed.
 
 Release 1.3
 -----------
@@ -260,8 +552,6 @@ Known weaknesses
 * The early and late ``clk`` insertion moved by more than 0.02 ns in every
   design and at every corner, so the chip's top must balance to the new
   figures and take the new hand-off constraints (rows LU-4 and CL-3).
-* The rotator's wrap for 0x8000 + j0x8000 with both table halves at 0xFE01
-  or more, which no quarter-wave table holds, stands as in release 1.1.
 * Seven mutants survive in revision A, eight in B and seven in the grade
   (s14), each answered by a proof of its module (``make proofs``). The proofs
   cover one module each, and the step from its ports to the block's ports is
@@ -464,8 +754,6 @@ Known weaknesses
 * The mean ``clk`` insertion moved by more than 0.02 ns in every design, so
   the chip's top must balance to the new figures and take the new hand-off
   constraints (row LU-4).
-* The rotator's wrap for 0x8000 + j0x8000 with both table halves at 0xFE01
-  or more, which no quarter-wave table holds, stands as in release 1.1.
 * Seven mutants survive in revision A, eight in B and seven in the grade
   (s14). Each changes no port where the interface gives a value, which a
   proof of the module against its mutant shows (``make proofs``). The proofs
@@ -580,8 +868,7 @@ Release 1.0's weaknesses stand for revisions A and B. These are added:
   layout change (SG-5, SG-6).
 * The rotator, the same RTL in all three, wraps to 0x8000 instead of
   saturating to 0x7FFF for the spectrum value 0x8000 + j0x8000 in quadrant 2
-  with both table halves at 0xFE01 or more, which no quarter-wave table holds
-  (r10).
+  with both table halves at 0xFE01 or more (r10). Release 1.4 mends it.
 * The grade keeps revision B's surviving mutants and adds one in the model's
   rate fill after a positive rate saturation, which the locked testbench
   cannot reach (r10).

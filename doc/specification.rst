@@ -863,7 +863,7 @@ was laid out.
 Reset release tree
 ~~~~~~~~~~~~~~~~~~
 
-At 128 MHz the core reset release reaches its 18,600 registers through the
+At 128 MHz the core reset release reaches its 17,000 reset pins through the
 buffers that electrical repair strings along the strip, up to about 45 of
 them. At the grade we build the release as a balanced, unregistered buffer
 tree from the synchronizer instead, with one branch per lane column and the

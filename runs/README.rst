@@ -815,6 +815,106 @@ Utilization adds the macros and divides by the core.
      - 2.291
      - 63.80%
 
+   * - r15 revision A, first layout of the release 1.4 RTL
+     - 8ae9c2a
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.184
+     - 0
+     - +0.053
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - r15 revision B, first layout of the release 1.4 RTL
+     - 8ae9c2a
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.203
+     - 0
+     - +0.056
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - r15 grade, first layout of the release 1.4 RTL
+     - 8ae9c2a
+     - 5,233.9 x 1,164.2
+     - GDS, flow gate fails on slew (7 pins)
+     - +0.260
+     - 0
+     - +0.053
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - r15 revision A, release 1.4 layout
+     - bb0460e
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.171
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2.054
+     - 59.91%
+   * - r15 revision B, release 1.4 layout
+     - bb0460e
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.161
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.275
+     - 63.54%
+   * - r15 grade, release 1.4 layout
+     - bb0460e
+     - 5,233.9 x 1,164.2
+     - GDS
+     - +0.136
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 2.290
+     - 63.79%
+   * - s24 sign-off of revision A, release 1.4
+     - e930755 (layout of r15)
+     - 5,233.9 x 1,164.2
+     - full sign-off, pass
+     - +0.231
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 2.054
+     - 59.91%
+   * - s24 sign-off of revision B, release 1.4
+     - e930755 (layout of r15)
+     - 5,233.9 x 1,164.2
+     - full sign-off, pass
+     - +0.222
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 2.275
+     - 63.54%
+   * - s24 sign-off of grade, release 1.4
+     - e930755 (layout of r15)
+     - 5,233.9 x 1,164.2
+     - full sign-off, pass
+     - +0.159
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 2.290
+     - 63.79%
+
 Overflow is the global router's count of gcell edges short of tracks. The
 router's log also reports 2 to 9 edges over the adjusted capacity on every
 run of revision A and 126 on revision B's (r07), each with free tracks left.
@@ -849,3 +949,4 @@ Records:
 - ``s16_release_1_2.rst``: release runs of all three (s16), ``make signoff`` of all three from a clean checkout (s17), and the kit's extra DRC rules on A and B (s18), release 1.2
 - ``r14_library_update.rst``: library update 1.3, release 1.2's layouts timed on the kit's cell library, one path on both revisions, the first layouts on 0.1.4, the flow against sign-off, and the hold round on sign-off's parasitics
 - ``s19_release_1_3.rst``: release runs of all three (s19), ``make signoff`` of all three from a clean checkout (s20, and s22 after the disk filled), and the kit's extra DRC rules on all three (s21, and s23), release 1.3
+- ``r15_rtl_repairs.rst``: the RTL repairs of release 1.4 and their tests, the first and final layouts, equivalence through the placed netlist, and sign-off s24

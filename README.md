@@ -5,7 +5,7 @@ processor, a flat block in IHP SG13G2 at 128 MHz. Each of its 8 lanes delays a
 224 MSps stream of 8-bit samples by up to 512 samples, sends 512-sample frames
 to the polyphase filterbank, replays the three frames before every step of the
 integer delay, and rotates the returning spectra by a phase slope that corrects
-the rest of the delay. It holds about 104,000 synthesized cells and 16 SRAMs in
+the rest of the delay. It holds about 105,000 synthesized cells and 16 SRAMs in
 a 4.5:1 strip. Revision B, the final RTL drop, adds a delay acceleration and a
 phase offset to every lane in the same outline, pins, macro placement and power
 grid. Both revisions are delivered. The speed grade B146 is revision B with the
@@ -14,41 +14,44 @@ outline and pins.
 
 ![Routed revision A](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from revision A's release 1.3
-layout (run r14): delay buffers in two staggered rows at the north edge, sine
+The picture is made by `make doc/layout.png` from revision A's release 1.4
+layout (run r15): delay buffers in two staggered rows at the north edge, sine
 tables along the south edge, the SRAM-free band between them, the transport
 region at the band's east end and lane 7's blocked band at the north-east
 corner.
 
 ## Status
 
-All three designs are implemented and signed off on the kit's own revision of
-the SG13G2 cell library, revision 0.1.4, at every corner (*Library update
-1.3* in `doc/specification.rst`, run r14). Release 1.2 was signed off on the
-platform's copy, revision 0.1.3, on which its layouts of A and B missed setup
-and hold when timed on 0.1.4 (r14). The flow, the hand-off, the own checks
-and each sign-off configuration read 0.1.4, and a stage after routing repairs
-hold on sign-off's own parasitics of each corner.
+Release 1.4 is the current release. It mends four faults in the RTL: the
+rotator wrapped instead of saturating at full scale, an APB access that
+`rst_n` cut just after its answer could end without an error and with zero
+data, `rst_n` could move a sine-table macro's inputs inside its setup or hold
+window, and an assertion of the speed grade failed when `rst_n` fell right
+after a commit. All three designs are laid out again in the outline, pins,
+macro placement and grid of release 1.3, on the kit's cell library revision
+0.1.4 (run r15), and sign-off of the new layouts, with its figures recorded
+in `runs/signoff.csv`, gave `SIGNOFF PASS penola_dsc: 30 passed`,
+`SIGNOFF PASS penola_dsc_b: 31 passed` and `SIGNOFF PASS penola_dsc_b146: 31
+passed` (s24). Every own check passed on each, and `views/` holds the
+hand-off views of these layouts. Nothing stands in the pending list.
+A clean clone of commit e930755 with an empty HOME rebuilt the three
+layouts byte for byte (s25: DEF 8ec03c69, 9d2017bb, 4298c149), and its
+hand-off views equal the committed ones. The whole `make signoff` was not run
+from a clean checkout for this release.
 
-Release 1.3 is the current release. Each design passed its release run on
-revision 0.1.4 (s19): `SIGNOFF PASS penola_dsc: 31 passed`, `SIGNOFF PASS
-penola_dsc_b: 32 passed` and `SIGNOFF PASS penola_dsc_b146: 32 passed`.
-`make signoff` from a clean checkout of commit a287b11 (s22) rebuilt the
-three layouts byte for byte and gave `SIGNOFF PASS` for all three (30, 31
-and 31 passed), with every own check passing. Nothing stands in the pending
-list.
-
-Release 1.2 (commit aad8e0f) is the previous release, with the same RTL,
-outline, pins, macros and grid, and its layouts rebuild from that commit (DEF
-5afb9b0c, 61d034cc, b4ee5b0b). The library change landed as a setting of each
-design, switched off, until each design was switched with its figures and
-views, and the setting was then taken out (r14). The surviving mutants of
-all three designs are answered by proofs (`make proofs`) and one new check in
-revision B's bench (s14). The release notes, with what was not run and the
-known weaknesses, are in `doc/release.rst`.
+Release 1.3 (commit 47fb99a) is the previous release, with the same outline,
+pins, macros, grid and library, and its layouts rebuild from that commit (DEF
+68d0ab61, 3bbf71ea, d66a5fdb). Every stage script of release 1.3 still runs
+in release 1.4, so no script or patch of an earlier change stays in the tree
+outside the build. The surviving mutants of all three designs (8 in A, 7 in
+B and 6 in the grade, s24) are answered by proofs (`make proofs`). The
+release notes, with what was not run and the known weaknesses, are in
+`doc/release.rst`.
 
 RTL freeze is declared at commit b1bbdc3 (the RTL last changed in d6d16ed).
-The outline fixed then is a core of 5,233.9 x 1,164.2 um in a die of
+After it the RTL changed only to mend the faults of release 1.4, in commits
+855cdd6, 80c0113, 2318f9b and 8ae9c2a, with no new function. The outline
+fixed at the freeze is a core of 5,233.9 x 1,164.2 um in a die of
 5,254.1 x 1,186.9 um, and the locked limits hold the die area to it.
 Revision B is the patch set in `eco/revision_b/` (RTL, bench, model) that
 `make rev-b-source` applies to a copy of revision A's sources, so revision A
@@ -58,18 +61,18 @@ still rebuilds from its own files.
 
 | Target (the specification's) | Revision A | Revision B | Speed grade B146 |
 |---|---|---|---|
-| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.232 ns (func), +4.357 ns (shift), s19 | +0.352 ns (func), +5.061 ns (shift), s19 | clk at 146.29 MHz: +0.325 ns (func), +3.430 ns (shift), s19 |
-| Hold 50 ps, fast corner | hold slack +0.042 ns (func), +0.075 ns (shift), s19 | +0.049 ns, +0.049 ns, s19 | +0.040 ns, +0.055 ns, s19 |
-| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.170 ns, s19 | pass, spread 0.285 ns, s19 | pass, spread 0.124 ns, s19 |
-| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s19 | 7 cycles, spread 0, s19 | 7 cycles, spread 0, s19 |
-| A frame per 256 cycles on each lane | 256 cycles, s19 | 256 cycles, s19 | 256 cycles, s19 |
-| Maximum transition 1.0 ns | electrical passes, worst 0.854 ns, s19 | passes, worst 0.871 ns, s19 | passes, worst 0.865 ns, s19 |
-| Static IR drop 3% per rail | 0.171%, fed at the chip's TopMetal2 crossings, s19 | 0.142%, s19 | 0.206%, s19 |
-| Utilization 60% with revision A, at most 65% with revision B | 59.71%, s19 and own check | 63.54%, s19 and own check | 63.80%, s19 and own check (r14) |
-| About 106,000 cells | 104,437 synthesized, s19 | 110,112 synthesized, s19 | 111,658 synthesized, s19 |
-| DRC and LVS clean | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) | 0 markers, LVS clean, s19 and s22; extra rules 0 markers (s23) |
-| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), s22 | 0 changes in ports, pins, pin order, outline against A (s19); macros and supply shapes equal (own check, s22) | the same as B (s19); own checks in r14 |
-| Clock insertion for the top (not a target), early / late | clk 1.632 / 1.854 ns slow, 0.699 / 0.798 ns fast, hand-off | 1.659 / 1.888 ns slow, 0.704 / 0.806 ns fast, hand-off | 1.690 / 1.911 ns slow, 0.722 / 0.826 ns fast, hand-off |
+| Core clock 128 MHz, slow corner, 5% OCV, setup uncertainty 0.25 ns | setup slack +0.231 ns (func), +5.156 ns (shift), s24 | +0.222 ns (func), +5.233 ns (shift), s24 | clk at 146.29 MHz: +0.159 ns (func), +4.069 ns (shift), s24 |
+| Hold 50 ps, fast corner | hold slack +0.050 ns (func), +0.065 ns (shift), s24 | +0.046 ns, +0.054 ns, s24 | +0.029 ns, +0.029 ns, s24 |
+| Port budgets, registers on port paths near the mean clock arrival | sdc and clocks pass, spread 0.084 ns, s24 | pass, spread 0.104 ns, s24 | pass, spread 0.124 ns, s24 |
+| Spectrum in to out at most 8 cycles, equal across lanes | 7 cycles, spread 0, s24 | 7 cycles, spread 0, s24 | 7 cycles, spread 0, s24 |
+| A frame per 256 cycles on each lane | 256 cycles, s24 | 256 cycles, s24 | 256 cycles, s24 |
+| Maximum transition 1.0 ns | electrical passes, worst 0.850 ns, s24 | passes, worst 0.842 ns, s24 | passes, worst 0.871 ns, s24 |
+| Static IR drop 3% per rail | 0.131% (VDD), 0.127% (VSS), fed at the chip's TopMetal2 crossings, s24 | 0.136%, 0.113%, s24 | 0.423%, 0.217%, s24 |
+| Utilization 60% with revision A, at most 65% with revision B | 59.91%, s24 and own check | 63.54%, s24 and own check | 63.79%, s24 and own check |
+| About 106,000 cells | 105,265 synthesized, s24 | 112,163 synthesized, s24 | 112,334 synthesized, s24 |
+| DRC and LVS clean | 0 markers, LVS clean, s24; extra rules not run on this layout | 0 markers, LVS clean, s24; extra rules not run | 0 markers, LVS clean, s24; extra rules not run |
+| Same outline, pins, macro placement and grid | equal to release 1.1's (own check against its digest: outline, 964 pins, 16 macros, 106,551 supply shapes), r15 | 0 changes in ports, pins, pin order, outline against A (s24); macros and supply shapes equal (own check, r15) | the same as B (s24, r15) |
+| Clock insertion for the top (not a target), early / late | clk 1.526 / 1.723 ns slow, 0.638 / 0.729 ns fast, hand-off | 1.593 / 1.803 ns slow, 0.676 / 0.773 ns fast, hand-off | 1.549 / 1.770 ns slow, 0.689 / 0.790 ns fast, hand-off |
 
 Runs are listed in `runs/README.rst`, and `runs/signoff.csv` holds the
 recorded figures of both revisions and the grade (`penola_dsc`, `penola_dsc_b`
@@ -87,7 +90,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the flow
 at full size through detailed routing, the hold round on sign-off's own
 parasitics of the routed layout, and GDS, a gate on the flow's last
 stage (placement, supplies, slack, slew against the slow corner's RC and
-router markers), the equivalence proof of the routed netlist against the RTL,
+router markers), the equivalence proof of the routed netlist against the RTL
+(through the placed netlist, see `tools/README.rst`),
 the sign-off command's early check on the placed design, and the project's
 own checks of the floorplan, scan shift and reset X. For revision B it also
 holds macros, outline and every supply shape to revision A's routed layout
