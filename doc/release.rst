@@ -60,19 +60,25 @@ passes now (run r15):
      - ``Assertion failed ... advance_follows`` in the grade
 
 The layouts were signed off with their figures recorded (s24), and every own
-check passed on each:
+check passed on each. The release runs (``signoff run CONFIG --release`` in
+the working checkout of commit e4c2425, with the lock applied, s26) compared
+their figures with that record:
 
 .. list-table::
    :header-rows: 1
 
    * - Design
      - Sign-off (s24)
+     - Release run (s26)
    * - Revision A
      - ``SIGNOFF PASS penola_dsc: 30 passed``
+     - ``SIGNOFF PASS penola_dsc: 31 passed``
    * - Revision B
      - ``SIGNOFF PASS penola_dsc_b: 31 passed``
+     - ``SIGNOFF PASS penola_dsc_b: 32 passed``
    * - Speed grade B146
      - ``SIGNOFF PASS penola_dsc_b146: 31 passed``
+     - ``SIGNOFF PASS penola_dsc_b146: 32 passed``
 
 The release 1.4 design is at commit e930755, and the commits after it hold
 its views, records and documents only.
@@ -250,12 +256,10 @@ Not run
 
 * The kit's extra DRC rules on the release 1.4 layouts. They take about five
   hours on one core for each design.
-* Release runs (``--release``). Each design's sign-off ran without it, with
-  its figures recorded, and nothing stands in the pending list.
-* ``make signoff`` from a clean checkout. A clean clone of commit e930755, with an empty
-  HOME, rebuilt the three layouts byte for byte with ``make -j3 gds gds-b
-  gds-b146`` (s25), and its hand-offs equal the committed views, but the
-  whole sequence of ``make signoff`` was not run on it.
+* ``make signoff`` from a clean checkout. A clean clone of commit e930755,
+  with an empty HOME, rebuilt the three layouts byte for byte with ``make
+  -j3 gds gds-b gds-b146`` (s25), and its hand-offs equal the committed
+  views, but the whole sequence of ``make signoff`` was not run on it.
 * The density rules, on any of the three, for the reason given for release
   1.2.
 * The timing models in a chip's floorplan. They were compared with each

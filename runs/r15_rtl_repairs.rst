@@ -154,9 +154,9 @@ shift, reset X, reset tree (A: 15,370 of 15,370 reset pins through the tree,
 820 registers without reset), the tables' input registers, and
 check-negative's cases.
 
-Not run: the kit's extra DRC rules on these layouts, release runs
-(``--release``), and the whole ``make signoff`` from a clean checkout (s25
-below rebuilt the layouts and views only).
+Not run: the kit's extra DRC rules on these layouts, and the whole ``make
+signoff`` from a clean checkout (s25 below rebuilt the layouts and views
+only).
 
 Clean rebuild s25
 -----------------
@@ -168,3 +168,20 @@ those of r15 byte for byte (DEF 8ec03c69, 9d2017bb, 4298c149; GDS b2a7ef02,
 4723bfb0, 5b639d09), and the LEF and the three Liberty models of each design
 equal the committed ``views/``. Sign-off and the own checks were not run in
 that clone.
+
+Release runs s26
+----------------
+
+``signoff run CONFIG --release`` in the working checkout of commit e4c2425,
+with the lock beside it, while the landing check ran and then side by side:
+
+.. code-block:: text
+
+    SIGNOFF PASS penola_dsc: 31 passed
+    SIGNOFF PASS penola_dsc_b: 32 passed
+    SIGNOFF PASS penola_dsc_b146: 32 passed
+
+Each record check passed 20 of 20 figures against s24's.
+
+The landing check (``.ci/run``) on a clean clone of commit e4c2425, with an
+empty HOME, passed in 2,209 s, run at low priority beside A's release run.

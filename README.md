@@ -25,19 +25,21 @@ corner.
 Release 1.4 is the current release. It mends four faults in the RTL: the
 rotator wrapped instead of saturating at full scale, an APB access that
 `rst_n` cut just after its answer could end without an error and with zero
-data, `rst_n` could move a sine-table macro's inputs inside its setup or hold
-window, and an assertion of the speed grade failed when `rst_n` fell right
-after a commit. All three designs are laid out again in the outline, pins,
-macro placement and grid of release 1.3, on the kit's cell library revision
-0.1.4 (run r15), and sign-off of the new layouts, with its figures recorded
-in `runs/signoff.csv`, gave `SIGNOFF PASS penola_dsc: 30 passed`,
+data, `rst_n` could move a sine-table macro's inputs inside its setup or
+hold window, and an assertion of the speed grade failed when `rst_n` fell
+right after a commit. All three designs are laid out again in the outline,
+pins, macro placement and grid of release 1.3, on the kit's cell library
+revision 0.1.4 (run r15), and sign-off of the new layouts, with its figures
+recorded in `runs/signoff.csv`, gave `SIGNOFF PASS penola_dsc: 30 passed`,
 `SIGNOFF PASS penola_dsc_b: 31 passed` and `SIGNOFF PASS penola_dsc_b146: 31
-passed` (s24). Every own check passed on each, and `views/` holds the
-hand-off views of these layouts. Nothing stands in the pending list.
-A clean clone of commit e930755 with an empty HOME rebuilt the three
-layouts byte for byte (s25: DEF 8ec03c69, 9d2017bb, 4298c149), and its
-hand-off views equal the committed ones. The whole `make signoff` was not run
-from a clean checkout for this release.
+passed` (s24). The release runs then passed with the record check (s26:
+`SIGNOFF PASS penola_dsc: 31 passed`, `SIGNOFF PASS penola_dsc_b: 32
+passed`, `SIGNOFF PASS penola_dsc_b146: 32 passed`). Every own check passed
+on each, and `views/` holds the hand-off views of these layouts. Nothing
+stands in the pending list. A clean clone of commit e930755 with an empty
+HOME rebuilt the three layouts byte for byte (s25: DEF 8ec03c69, 9d2017bb,
+4298c149), and its hand-off views equal the committed ones. The whole `make
+signoff` was not run from a clean checkout for this release.
 
 Release 1.3 (commit 47fb99a) is the previous release, with the same outline,
 pins, macros, grid and library, and its layouts rebuild from that commit (DEF
