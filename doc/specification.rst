@@ -399,13 +399,15 @@ a table macro's inputs inside its setup or hold window (up to about 0.9 ns at
 the slow corner), or a cut write could store a wrong word at a wrong address.
 Every register that drives a table's enables, address or data through logic
 has no asynchronous reset. The bus command bank and the select have no reset
-at all. The lane's rotation enable, its spectrum input flags, the slope queue's
-pointers, the phase accumulator and, in revision B, the offset holders and
-tags are cleared synchronously by a copy of ``rst_n`` whose assertion each lane
-resynchronizes to ``clk`` in two stages. A table write is therefore done whole
-or not at all. The delay buffers need no such care, because the only frames
-that can read words written before a reset are the first ones after it, which
-carry ``frame_replay``.
+at all. The lane's rotation enable, its spectrum input flags, the rotator's
+spectrum state, the slope queue's pointers, the phase accumulator and, in
+revision B, the offset holders (and in the speed grade the queue's head tag)
+are cleared synchronously by a copy of ``rst_n`` whose assertion each lane
+resynchronizes to ``clk`` in two stages. The tags stored in the slope queue
+have no reset, because each is read only after a push has written it. A table
+write is therefore done whole or not at all. The delay buffers need no such
+care, because the only frames that can read words written before a reset are
+the first ones after it, which carry ``frame_replay``.
 The macros' address and data inputs need 0.85 to 1.38 ns of hold at the slow
 corner, which hold repair meets with delay cells.
 
